@@ -79,3 +79,15 @@ min = 247.0
 [[goal]]
 figure = "bench_first_word_cycles"
 max = 40
+
+# outline fixed at RTL freeze: 355.32 x 177.66 um, 63% starting utilization, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 63125.0
+max = 63127.5
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
