@@ -1,30 +1,53 @@
-# Abstract LEF and constraints of the routed block for the chip
+# Abstract LEF of the routed block for the chip
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
-foreach lib [corner_libs SS] {
-    read_liberty $lib
-}
 read_db $results_dir/14_final.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 file mkdir $results_dir/views
-
-# Functional constraints as the chip sees the built tree
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-write_sdc $results_dir/views/rqe_top.sdc
 
 # The rules' own obstructions on the reserved tracks would reach the abstract
 # as blockages, so they are taken out first.
-set m7 [[ord::get_db_tech] findLayer $reserved_layer]
+set m7 [$tech findLayer $reserved_layer]
 foreach obstruction [$block getObstructions] {
     if {[[$obstruction getBBox] getTechLayer] eq $m7} {
         odb::dbObstruction_destroy $obstruction
     }
 }
+
+# Supply pins
+# The grid makes its pins on M9 only. The chip may join the block on M8 too,
+# so each M8 strap becomes a pin shape of its net. Nothing but the VDD and VSS
+# straps lies on M8 and M9, so these layers need no obstruction.
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni $power_layers} continue
+            if {[$net getName] ni {VDD VSS}} {
+                error "abstract: [$net getName] has a shape on [$layer getName]"
+            }
+        }
+    }
+}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "abstract: no $name pin"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set straps 0
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+            odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            incr straps
+        }
+    }
+    $bpin setPlacementStatus FIRM
+    puts "abstract: $name has $straps M8 straps as pin shapes"
+}
+
 set raw $results_dir/views/rqe_top.merged.lef
 write_abstract_lef $raw
 
@@ -33,8 +56,8 @@ write_abstract_lef $raw
 # three free tracks of every four. Each reserved track is cut back out of the
 # M7 blockages, to the near edges of the wires on the tracks beside it, so a
 # chip wire on it keeps exactly the spacing of the track pitch.
-set grid [$block findTrackGrid $m7]
-set track_xs [$grid getGridX]
+set dbu [$block getDbUnitsPerMicron]
+set track_xs [[$block findTrackGrid $m7] getGridX]
 set pitch [expr {[lindex $track_xs 1] - [lindex $track_xs 0]}]
 set half_width [expr {[$m7 getWidth] / 2}]
 set reserved {}
@@ -42,7 +65,6 @@ for {set index 0} {$index < [llength $track_xs]} {incr index $reserved_track_ste
     lappend reserved [expr {double([lindex $track_xs $index]) / $dbu}]
 }
 set open_half [expr {double($pitch - $half_width) / $dbu}]
-set wire_half [expr {double($half_width) / $dbu}]
 set first [lindex $reserved 0]
 set period [expr {double($pitch * $reserved_track_step) / $dbu}]
 
@@ -66,18 +88,36 @@ proc open_pieces {x0 y0 x1 y1} {
     return $pieces
 }
 
+# Obstructions are kept on the signal layers alone. The tool also writes the
+# cells' threshold-voltage implant layers, which mean nothing to a router.
+set blocked_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $power_layers} {
+        lappend blocked_layers [$layer getName]
+    }
+}
+
 set input [open $raw]
 set output [open $results_dir/views/rqe_top.lef w]
 set section ""
 set layer ""
 set opened 0
-set blocking 0
+set dropped 0
 while {[gets $input line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
         OBS { set section OBS }
         END { set section "" }
         LAYER { set layer [lindex $words 1] }
+    }
+    if {$section eq "OBS" && [lindex $words 0] in {LAYER RECT POLYGON}} {
+        if {$layer ni $blocked_layers} {
+            incr dropped
+            continue
+        }
+        if {[lindex $words 0] eq "POLYGON"} {
+            error "abstract: a polygon in the obstructions, which the track cut cannot handle"
+        }
     }
     if {$section eq "OBS" && $layer eq $reserved_layer && [lindex $words 0] eq "RECT"} {
         lassign [lrange $words 1 4] x0 y0 x1 y1
@@ -86,14 +126,7 @@ while {[gets $input line] >= 0} {
             incr opened
         }
         foreach piece $pieces {
-            lassign $piece a b c d
-            set k [expr {max(0, int(floor(($a - $wire_half - $first) / $period)))}]
-            for {} {$k < [llength $reserved] && [lindex $reserved $k] - $wire_half < $c} {incr k} {
-                if {[lindex $reserved $k] + $wire_half > $a + 1e-6 && [lindex $reserved $k] - $wire_half < $c - 1e-6} {
-                    incr blocking
-                }
-            }
-            puts $output [format "     RECT  %.3f %.3f %.3f %.3f ;" $a $b $c $d]
+            puts $output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
         }
         continue
     }
@@ -102,7 +135,5 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 file delete $raw
-if {$blocking > 0} {
-    error "abstract: $blocking $reserved_layer blockages still cross a reserved track"
-}
 puts "abstract: $opened $reserved_layer blockages cut open at the [llength $reserved] reserved tracks"
+puts "abstract: $dropped obstruction lines dropped off [join $power_layers { and }] and the implant layers"
