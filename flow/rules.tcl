@@ -1,49 +1,52 @@
-# Customer routing, clock-layer and padding rules on top of the kit
+# Chip rules on top of the kit: reserved M7 tracks, clock trunk layers, padding
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
 # Reserved M7 tracks
-# Every fourth track of the layer's own grid is blocked over the full die height.
-# The blockage is one wire wide, so the neighbouring tracks stay usable at the
-# layer's minimum spacing.
+# Every fourth track of the layer's own grid, counting from the first, is
+# blocked over the full die height. The blockage is one wire wide, so the
+# tracks beside it stay usable at the layer's minimum spacing.
 set layer [$tech findLayer $reserved_layer]
 set track_grid [$block findTrackGrid $layer]
 if {$track_grid eq "NULL"} {
     error "no $reserved_layer tracks: make the tracks before the rules"
 }
 set half_width [expr {[$layer getWidth] / 2}]
-set existing 0
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} {
-        incr existing
-    }
-}
 set reserved_x {}
-set index 0
+set track_count 0
 foreach x [$track_grid getGridX] {
-    if {$index % $reserved_track_step == 0} {
+    if {$track_count % $reserved_track_step == 0} {
         lappend reserved_x $x
     }
-    incr index
+    incr track_count
 }
-if {$existing == 0} {
+
+# The floorplan stage makes the blockages and saves them with the database.
+# Later stages find them there and only check their number.
+set existing_blockages 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} {
+        incr existing_blockages
+    }
+}
+if {$existing_blockages == 0} {
     foreach x $reserved_x {
         odb::dbObstruction_create $block $layer \
             [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
     }
-    puts "rules: blocked [llength $reserved_x] of $index $reserved_layer tracks"
-} elseif {$existing != [llength $reserved_x]} {
-    error "rules: found $existing $reserved_layer obstructions, expected [llength $reserved_x]"
+    puts "rules: blocked [llength $reserved_x] of $track_count $reserved_layer tracks"
+} elseif {$existing_blockages != [llength $reserved_x]} {
+    error "rules: found $existing_blockages $reserved_layer obstructions, expected [llength $reserved_x]"
 }
 
 # Signal and clock trunk layers
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 # Padding on wide-input cells
-# Masters are found in the loaded libraries, so every flavour that the
-# netlist or repair may use is covered.
+# Masters are taken from every loaded library rather than from the netlist,
+# so cells that repair adds later are padded too.
 set padded_masters {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

@@ -1,4 +1,4 @@
-# Customer rule check: reserved M7 tracks, clock trunk layers, padding
+# Rule check of a layout: reserved M7 tracks, clock trunk layers, padding
 
 set reserved_layer M7
 set reserved_track_step 4
@@ -6,8 +6,8 @@ set trunk_layers {M6 M7}
 set clock_ports {clk reg_clk}
 set padding_min_inputs 5
 set padding_sites 1
-# Wire pieces up to this length (um) on other layers are the pin access of a
-# via stack at a buffer, not trunk routing.
+# Wire pieces up to this length (um) off the trunk layers are the pin access
+# of a via stack at a buffer, not trunk routing.
 set pin_access_um 1.0
 
 # A check that cannot run exits with 2, a failing one with 1
@@ -140,7 +140,7 @@ proc check {} {
     set pitch [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
     set first [lindex $reserved 0]
     set period [expr {$pitch * $reserved_track_step}]
-    set track_hits 0
+    set track_wires 0
     set shapes {}
     foreach net [$block getNets] {
         foreach box [wire_boxes $net] {
@@ -160,23 +160,24 @@ proc check {} {
     }
     foreach shape $shapes {
         lassign $shape name x0 y0 x1 y1
-        # first reserved track whose wire footprint reaches past x0
+        # The first reserved track whose wire would reach past the shape's west
+        # edge is the only one that can overlap it.
         set k [expr {int(floor(double($x0 - $half_width - $first) / $period)) + 1}]
         set track [expr {$first + max($k, 0) * $period}]
         if {$track - $half_width < $x1} {
-            incr track_hits
-            if {$track_hits <= 10} {
+            incr track_wires
+            if {$track_wires <= 10} {
                 puts "  reserved track at x [format %.3f [expr {double($track) / $dbu}]] um: $name"
             }
         }
     }
-    puts "reserved_track_wires $track_hits"
+    puts "reserved_track_wires $track_wires"
 
     # Clock trunks
     # The clock network is traced from the clock ports through buffers,
-    # inverters and clock gates. A trunk net drives buffers and inverters only;
-    # the leaf nets that reach registers, gates and macros may use any layer.
-    set trunk_hits 0
+    # inverters and clock gates. A trunk net drives buffers and inverters only.
+    # The leaf nets that reach registers, gates and macros may use any layer.
+    set trunk_wires 0
     set visited {}
     set pending {}
     foreach port $clock_ports {
@@ -220,17 +221,19 @@ proc check {} {
             if {$kind eq "via" || $layer_name in $trunk_layers} continue
             set length [expr {double(max($x1 - $x0, $y1 - $y0)) / $dbu}]
             if {$length > $pin_access_um} {
-                incr trunk_hits
-                if {$trunk_hits <= 10} {
+                incr trunk_wires
+                if {$trunk_wires <= 10} {
                     puts "  trunk wire on $layer_name, [format %.2f $length] um: [$net getName]"
                 }
             }
         }
     }
     puts "clock_trunk_nets $trunk_nets"
-    puts "clock_trunk_wires_off_layers $trunk_hits"
+    puts "clock_trunk_wires_off_layers $trunk_wires"
 
     # Padding
+    # Each padded cell needs the padding's width of free sites to its
+    # neighbors in the row. Fill cells count as free.
     set padded {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -254,7 +257,7 @@ proc check {} {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName]]
     }
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set need [expr {$padding_sites * $site_width}]
+    set gap_needed [expr {$padding_sites * $site_width}]
     set padding_misses 0
     set padded_cells 0
     dict for {y members} $rows {
@@ -265,10 +268,10 @@ proc check {} {
             if {!$is_padded} continue
             incr padded_cells
             set miss 0
-            if {$i > 0 && $x0 - [lindex $members [expr {$i - 1}] 1] < $need} {
+            if {$i > 0 && $x0 - [lindex $members [expr {$i - 1}] 1] < $gap_needed} {
                 set miss 1
             }
-            if {$i < $count - 1 && [lindex $members [expr {$i + 1}] 0] - $x1 < $need} {
+            if {$i < $count - 1 && [lindex $members [expr {$i + 1}] 0] - $x1 < $gap_needed} {
                 set miss 1
             }
             if {$miss} {
@@ -282,7 +285,7 @@ proc check {} {
     puts "padded_cells $padded_cells"
     puts "padding_misses $padding_misses"
 
-    set total [expr {$track_hits + $trunk_hits + $padding_misses}]
+    set total [expr {$track_wires + $trunk_wires + $padding_misses}]
     if {$total > 0} {
         puts "check_rules: FAIL"
         exit 1
