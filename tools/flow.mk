@@ -147,23 +147,7 @@ $(FLOW_DIR)/rqe_top.final.gds: $(FLOW_DIR)/rqe_top.final.def flow/gds_merge.py
 	mv $@.part $@
 	@tail -1 $(FLOW_DIR)/gds.log
 
-# Hand-off views: abstract LEF with the reserved tracks open, SDC, and a
-# Liberty view for each corner, each in a session of its own and from
-# constraints without the input driving cells
-$(FLOW_DIR)/views/rqe_top.lef $(FLOW_DIR)/views/rqe_top.sdc: $(FLOW_DIR)/14_final.odb flow/abstract.tcl
-	$(call run_stage,abstract,flow/abstract.tcl)
-
-$(FLOW_DIR)/views/rqe_top.view.sdc: $(FLOW_SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
-
-$(FLOW_DIR)/views/rqe_top.%.lib: $(FLOW_DIR)/14_final.odb $(FLOW_DIR)/views/rqe_top.view.sdc flow/timing_model.tcl
-	@echo "stage timing_model_$*"
-	$(FLOW_ENV) FLOW_SDC=$(abspath $(FLOW_DIR)/views/rqe_top.view.sdc) FLOW_CORNER=$* \
-		laypnr -threads $(FLOW_THREADS) -no_splash -exit flow/timing_model.tcl \
-		> $(FLOW_DIR)/timing_model_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/timing_model_$*.log; exit 1; }
-
-.PHONY: cts repair global-route route eco final gds views layout route-pictures check-clocks \
+.PHONY: cts repair global-route route eco final gds layout route-pictures check-clocks \
 	check-rules-final route-drc route-slack route-checks route-signoff ir
 
 cts: $(FLOW_DIR)/9_cts.odb
@@ -173,7 +157,6 @@ route: $(FLOW_DIR)/12_route.odb
 eco: $(FLOW_DIR)/13_eco.odb
 final: $(FLOW_DIR)/14_final.odb
 gds: $(FLOW_DIR)/rqe_top.final.gds
-views: $(FLOW_DIR)/views/rqe_top.lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_DIR)/views/rqe_top.$(corner).lib)
 layout: gds views
 
 # Picture of the routed design
@@ -202,8 +185,8 @@ check-clocks: $(FLOW_DIR)/14_final.odb
 		[ $$result -gt $$status ] && status=$$result; \
 	done; done; exit $$status
 
-check-rules-final: $(FLOW_DIR)/14_final.odb
-	$(MAKE) --no-print-directory check-rules RULES_LAYOUT=$<
+# Kept as a report file for the hand-off, see views.mk
+check-rules-final: rules-report
 
 # The router's count of rule violations on the final wiring
 route-drc: $(FLOW_DIR)/14_final.odb
