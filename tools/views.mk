@@ -64,7 +64,7 @@ $(FLOW_DIR)/rules.rpt: $(call stamp,$(FLOW_DIR)/14_final.odb scripts/check_rules
 	CHECK_LAYOUT=$(FLOW_DIR)/14_final.odb laypnr -no_splash -exit scripts/check_rules.tcl \
 		> $(FLOW_DIR)/rules.log 2>&1; status=$$?; \
 		grep -v "^\[\|^read\|^generated-by\|^wrote" $(FLOW_DIR)/rules.log >> $@.part; \
-		cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
+		[ $$status -eq 0 ] || { cat $@.part; exit 1; }; mv $@.part $@
 
 # Pictures of the abstract, whole and close up
 $(FLOW_DIR)/pictures/abstract-block.png: $(VIEWS_DIR)/rqe_top.lef flow/abstract_picture.py
@@ -113,4 +113,5 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(VIEWS_D
 views: $(HANDOFF_DIR)/MANIFEST
 view-arcs: $(foreach corner,$(FLOW_CORNERS),$(VIEWS_DIR)/arcs.$(corner).rpt)
 rules-report: $(FLOW_DIR)/rules.rpt
+	@cat $<
 abstract-picture: $(FLOW_DIR)/pictures/abstract-block.png
