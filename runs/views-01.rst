@@ -84,8 +84,8 @@ at x = 100 um and with VSS's M8 shapes deleted::
    :width: 640
 
 The M7 blockages of the abstract (blue) and its signal pins, without the M8
-and M9 straps, which cover the whole block. The small frame south of the
-middle is the close-up below, 4 um by 2 um, in which each reserved track is
+and M9 straps, which cover the whole block. The small frame near the south
+edge, west of the middle, is the close-up below, 4 um by 2 um, in which each reserved track is
 marked by a red line inside the gap that the script cut.
 
 .. image:: views-01-tracks.png
