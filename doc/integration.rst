@@ -3,72 +3,324 @@ Saskatoon-RQE integration notes
 ===============================
 
 Saskatoon-RQE is one of the four RaptorQ encoder slices of the line-card ASIC.
-It is delivered as a hard block, ``rqe_top``, with the precode block abutting it
-on the west and the packetizer across a channel to the east. The outline is a
-rectangle twice as wide as tall, fixed at RTL freeze by the rule in the design
-plan, and about 349 x 174 um on the current estimate. The interface
+We deliver it as a hard block, ``rqe_top``, with the precode block abutting it
+on the west and the packetizer across a channel to the east. The interface
 specification defines the ports, handshakes and registers. These notes cover
 what the chip has to provide and what it gets.
 
-Pins
-====
+The outline was fixed at RTL freeze and stays the same in every layout. The
+other figures come from the layout named in each table, route 07 for now, and will be
+replaced by those of the release layout. Route 07 passed the layout, timing,
+power and IR groups of sign-off that were run on it, and sign-off's DRC and LVS
+have not yet read it.
 
-.. list-table::
+Outline and pins
+================
+
+.. list-table:: Outline (fixed at RTL freeze, route 07)
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - die
+     - 355.320 x 177.660 um, origin at the south-west corner
+   * - core
+     - 351.000 x 173.340 um (642 rows), 2.160 um inside the die on every side
+   * - bank row
+     - sixteen SRAMs across the middle of the core, y 46.44 to 131.52 um
+
+Every signal pin touches the die edge. The pin shapes are 0.084 x 0.024 um
+on M4, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. Positions in the
+table are pin centres, and the north edge has no pins.
+
+.. list-table:: Pins (route 07, abstract LEF)
+   :header-rows: 1
+   :widths: 12 50 8 8 22
 
    * - Edge
-     - Ports
+     - Ports, in order along the edge
+     - Pins
      - Layer
+     - Position (um)
    * - west
-     - symbol link (``sym_*``) and request link (``req_*``), 288 pins
+     - ``sym_data[255:128]``, bit 255 at the south end
+     - 128
      - M4
+     - y 2.316 to 35.724
+   * - west
+     - ``sym_valid``, ``sym_last``, ``sym_ready``, ``req_valid``,
+       ``req_ready``, ``req_release``, ``req_last``, ``req_blk``,
+       ``req_esi[23:0]``, from the south
+     - 32
+     - M4
+     - y 36.012 to 44.172
+   * - west
+     - ``sym_data[127:0]``, bit 0 at the north end
+     - 128
+     - M4
+     - y 133.836 to 175.356
    * - east
-     - repair output (``rep_*``), 283 pins
+     - ``rep_data[127:0]``, bit 0 at the south end
+     - 128
      - M4
-   * - south, west of the middle
-     - register port (``reg_*``), 80 pins
+     - y 2.316 to 36.828
+   * - east
+     - ``rep_valid``, ``rep_ready``, ``rep_last``, ``rep_esi[0:23]``, from
+       the south
+     - 27
+     - M4
+     - y 37.068 to 44.124
+   * - east
+     - ``rep_data[255:128]``, bit 128 at the south end
+     - 128
+     - M4
+     - y 133.836 to 175.356
+   * - south
+     - ``reg_req``, ``reg_we``, ``reg_addr[0:11]``, ``reg_wdata[0:31]``,
+       ``reg_ack``, ``reg_err``, ``reg_rdata[0:31]``, from the west
+     - 80
      - M5
-   * - south, middle
-     - ``clk`` and ``reg_clk``
+     - x 53.964 to 159.228
+   * - south
+     - ``rst_n``
+     - 1
+     - M5
+     - x 172.668
+   * - south
+     - ``reg_clk``
+     - 1
      - M7
-   * - south, middle
-     - ``rst_n`` and ``reg_rst_n``
+     - x 175.760
+   * - south
+     - ``clk``
+     - 1
+     - M7
+     - x 177.808
+   * - south
+     - ``reg_rst_n``
+     - 1
      - M5
-   * - south, east of the middle
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 34 pins
+     - x 182.652
+   * - south
+     - ``scan_en``, ``test_mode``, then ``scan_in[n]`` and ``scan_out[n]``
+       from chain 0, from the west
+     - 34
      - M5
+     - x 196.476 to 265.452
+   * - top
+     - ``VDD`` and ``VSS``
+     - 2
+     - M9
+     - 65 straps each, see Power
 
-The clock pins are on M7, off the reserved tracks, because clock nets above the
-leaf buffers may use only M6 and M7 inside the block. VDD and VSS are the M8 and
-M9 straps.
+The west and east pins sit in the two bands beside the bank row, because
+macros fill both ends of the row up to the core edge.
+
+Routing over the block
+======================
+
+The kit's M7 grid runs north and south at a 64 nm pitch from x = 0.016 um.
+Every fourth track (tracks 0, 4, 8 and so on) is kept for the chip. None of our
+wires or power vias lies on them, and the abstract leaves each one open over
+the full height of the die in a gap 0.096 um wide. A minimum-width chip wire on
+it then keeps the track spacing to our wires beside it. M8 and M9 carry our
+power straps and M1 to M6 our own wiring. A chip wire on a reserved track
+therefore crosses the block straight from the south edge to the north edge and
+changes layer only outside the outline.
+
+.. list-table:: Reserved tracks and the clock layer rule (route 07)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - reserved M7 tracks, at x = 0.016 + 0.256 k um
+     - 1,388 (k = 0 to 1387)
+   * - reserved tracks open in the abstract over the whole die height
+     - 1,388
+   * - our wires on reserved tracks (rule check)
+     - 0
+   * - clock trunk nets (clock nets above the leaf buffers)
+     - 467
+   * - trunk wires off M6 and M7 (rule check)
+     - 0
+   * - length of the other M7 tracks that reads free in the abstract
+     - 35%
+
+The abstract blocks M1 to M7 only where our wiring lies, and parts of those
+layers read free in it, such as about a third of the other M7 tracks. That
+space is not offered to the chip, and a later layout of the block may fill it.
+
+Our clock trunks route on M6 and M7 only. On M7 they lie beside the reserved
+tracks, and a chip wire on a reserved track can run 64 nm from one of our
+trunks over a long stretch. Neither our sign-off nor the Liberty view sees that
+coupling, and the chip's crosstalk analysis must include it, with our routed
+DEF and SPEF. ``clk`` and ``reg_clk`` are M7 pins, each on the track midway
+between two reserved tracks, and the chip's clock wires reach them on M7 from
+the south.
+
+Power
+=====
+
+Our grid ends in straps on M8 and M9, and the chip feeds it from above on M9.
+Below them, M5 and M6 straps and the M1 and M2 cell rails carry the supply into
+the rows. On M7 the grid has only the via stacks from M5 to M8, all off the
+reserved tracks.
+
+.. list-table:: Top straps (route 07, final DEF)
+   :header-rows: 1
+   :widths: 8 12 8 38 14 20
+
+   * - Layer
+     - Direction
+     - Width
+     - Arrangement
+     - Straps
+     - Extent (um)
+   * - M9
+     - north-south
+     - 1.6 um
+     - VDD and VSS alternate with centres 2.688 um apart, 5.376 um pitch on
+       each net, VSS first at x = 4.848, VDD last at x = 351.600. Pins in the
+       abstract.
+     - 65 VDD, 65 VSS
+     - y 2.151 to 175.509
+   * - M8
+     - east-west
+     - 1.6 um
+     - a VSS and a VDD strap with 1.0 um between them in every 5.376 um, VSS
+       first at y = 4.253, VDD last at y = 173.509. Obstruction in the
+       abstract.
+     - 32 VDD, 32 VSS
+     - x 2.388 to 352.400
+
+For the IR analysis we assume that the chip's bumps sit over the block as the
+next table gives. The array is centred on the die, with a row over each band
+and two over the bank row, and VDD and VSS pads alternate 25 um apart along
+each row. Each bump is a 16 um pad, and it feeds the grid at the M9 straps of
+its own net under the pad.
+
+.. list-table:: Bumps assumed for IR (sign-off configuration)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - VDD
+     - VSS
+   * - rows, 50 um apart
+     - y = 13.83, 63.83, 113.83, 163.83 um
+     - the same rows
+   * - pad centres along a row
+     - x = 27.66 + 50 k um, k = 0 to 6
+     - x = 2.66 + 50 k um, k = 0 to 7
+   * - feed points (M9 straps under the pads)
+     - 84
+     - 80
+
+The static IR limit of 3% (21 mV at 0.7 V) on each rail covers the chip's drop
+down to the bumps and ours below them together, because the two add. Our drop
+takes the share in the table, and the chip's own drop must stay within what is
+left. With bumps elsewhere these figures no longer hold, and we then run the
+analysis again with the chip's bump map.
+
+.. list-table:: Static IR drop (route 07, sign-off at TT, 204.6 mW on the workload run)
+   :header-rows: 1
+   :widths: 10 20 30 18 22
+
+   * - Rail
+     - Our worst drop
+     - Worst point
+     - Share of the 3%
+     - Left for the chip
+   * - VDD
+     - 2.56% (17.9 mV)
+     - request queue SRAM, at (9.5, 42.0) um
+     - 85%
+     - 0.44% (3.1 mV)
+   * - VSS
+     - 2.35% (16.4 mV)
+     - register file ``u_rob.store[3]``, at (331.7, 160.8) um
+     - 78%
+     - 0.65% (4.6 mV)
+
+These figures are estimates, because the macros' power comes from their
+typical views and from the loads of the requirements (3.5 mW for each 256x128
+SRAM and 1 mW for each smaller macro). The flow's own first look at the IR drop
+reads lower, and we budget with sign-off's figures.
 
 Clocks
 ======
 
-``clk`` runs at 1.45 GHz in functional mode and ``reg_clk`` at 250 MHz, with no
-phase relation between them. The block's tree carries ``clk`` from the pin
-to its registers, and the Liberty view gives that insertion delay. The port
-budgets below count from the mean arrival of ``clk`` at the block's registers,
-so the chip's tree should deliver the clock to the precode block and the
-packetizer aligned with that point. In shift mode both clocks run at 100 MHz.
+``clk`` runs at 1.45 GHz (689.6 ps) in functional mode and ``reg_clk`` at
+250 MHz, with no phase relation between them. In shift mode both run at
+100 MHz. The block's own trees carry each clock from its pin to every register
+and SRAM clock pin of its domain. The table gives the insertion delay from each
+pin to the register clock pins, with extracted parasitics. The shift mode gives
+exactly the same figures, since the trees are the same.
 
-Resets
-======
+.. list-table:: Insertion delay in ps (route 07, clock reports of both modes; port registers from sign-off)
+   :header-rows: 1
+   :widths: 14 10 13 13 13 12 25
 
-``rst_n`` resets the main domain and ``reg_rst_n`` the register port. Both are
-asynchronous at the pins, and the block synchronizes each of them. Either can
-be asserted alone, and each must be held low for at least 32 ns with both
-clocks running. While the main domain is in reset its ready outputs and
-``rep_valid`` are low, and while the register domain is in reset ``reg_ack`` is
-low.
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+     - Port registers from the mean, at most
+   * - ``clk``
+     - SS
+     - 290.2
+     - 317.9
+     - 344.5
+     - 54.3
+     - 23.6
+   * - ``clk``
+     - TT
+     - 217.9
+     - 239.1
+     - 257.0
+     - 39.1
+     - 19.8
+   * - ``clk``
+     - FF
+     - 177.3
+     - 195.2
+     - 209.7
+     - 32.4
+     - 17.1
+   * - ``reg_clk``
+     - SS
+     - 150.5
+     - 152.6
+     - 154.3
+     - 3.8
+     - 1.9
+   * - ``reg_clk``
+     - TT
+     - 112.3
+     - 114.7
+     - 116.6
+     - 4.3
+     - 2.1
+   * - ``reg_clk``
+     - FF
+     - 90.0
+     - 93.1
+     - 95.3
+     - 5.2
+     - 2.5
 
-After ``rst_n`` the precode block must start again with word 0 of symbol 0 of a
-new block, which loads into buffer 0, and a block that was cut short is sent
-again from its start. The requester sends nothing for the old blocks, and the
-host commits a set for each new block. The V tables keep their contents. After
-``reg_rst_n`` alone traffic goes on, and the host writes the staged set again
-before its next commit.
+The port budgets count from the mean arrival of each clock at our registers,
+not from the clock pin. The chip's tree should therefore treat our clock pin as
+a sink whose insertion delay is the mean in the table, so that the registers of
+the precode block and the packetizer are clocked when ours are on average. For
+example, at SS the precode block's register should be clocked about 318 ps
+after the edge at our ``clk`` pin, and ``sym_data`` then has 280 ps from that
+edge to reach our west pins. The Liberty views describe the trees by minimum
+and maximum clock-tree-path arcs on both clock pins.
 
 Port budgets
 ============
@@ -76,7 +328,7 @@ Port budgets
 Each budget is the part of the ``clk`` or ``reg_clk`` period that the chip has
 outside the block, on both the inputs and the outputs of the interface. The
 minimum delay outside is 0 in every case, so an input must not change before
-the clock edge at the block's registers.
+the mean clock edge at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +350,52 @@ For example, ``sym_data`` must reach the west pins within 280 ps of the clock
 edge, and ``sym_ready`` reaches the pins early enough to leave the precode block
 280 ps for its wire and setup. The block's inputs are timed with a
 ``BUFx2_ASAP7_75t_L`` driver.
+
+Resets
+======
+
+``rst_n`` resets the main domain and ``reg_rst_n`` the register port. Both are
+asynchronous and active low at the pins, and the chip needs no synchronizer
+for them. Inside, each pin passes through a two-flop synchronizer into each of
+the two domains, and on ``clk`` every unit then takes its reset from a register
+of its own, one cycle later. Either reset can be asserted alone, and the two
+may assert and end in any order.
+
+.. list-table:: Resets (interface specification)
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - Reset
+     - Held low for at least
+     - Ports while in reset
+     - After the reset ends
+   * - ``rst_n``
+     - 32 ns, both clocks running
+     - ``sym_ready``, ``req_ready`` and ``rep_valid`` are low from the eighth
+       ``clk`` edge after ``rst_n`` falls. Register accesses that need ``clk``
+       end with ``reg_err``.
+     - The ready outputs rise within eight ``clk`` cycles. Accesses that need
+       ``clk`` may end with ``reg_err`` for four more ``reg_clk`` cycles.
+   * - ``reg_rst_n``
+     - 32 ns, both clocks running
+     - ``reg_ack`` is low from the fourth ``reg_clk`` edge after ``reg_rst_n``
+       falls.
+     - An access whose ``reg_req`` is still high is served.
+
+The minimum of 32 ns is eight ``reg_clk`` periods. It clears both
+synchronizers and every handshake between the domains, for either reset alone
+or both together.
+At power-up the chip holds both resets low for at least that long with both
+clocks running, and releases them in either order. The host's first access
+that needs ``clk`` (the V tables, COMMIT, STATUS or COUNT) comes at least four
+``reg_clk`` cycles after ``rst_n`` has ended, or is retried on ``reg_err``.
+
+After ``rst_n`` the precode block must start again with word 0 of symbol 0 of a
+new block, which loads into buffer 0, and a block that was cut short is sent
+again from its start. The requester sends nothing for the old blocks, and the
+host commits a set for each new block. The V tables keep their contents. After
+``reg_rst_n`` alone traffic goes on, and the host writes the staged set again
+before its next commit.
 
 Precode block and requester
 ===========================
@@ -166,48 +464,183 @@ Test
      - 1
      - from the tester
 
-There are 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
-14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops. In shift mode the
-tester has 3 ns of the 10 ns period outside the block on each port. With ``test_mode`` high the reset pins drive the internal resets
-directly, so the tester controls reset during capture. The chip must hold
-``scan_en`` and ``test_mode`` low in functional operation.
+Every flop is on one of 16 scan chains, from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
+``reg_clk`` flops, so no chain crosses clocks. A load takes as many shift
+cycles as the longest chain has flops.
+
+.. list-table:: Scan chains (route 07, chain list of the layout)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 1, 5, 6, 8, 9, 10, 12, 13
+     - ``clk``
+     - 1,105
+   * - 2, 3, 7, 11, 14
+     - ``clk``
+     - 1,106
+   * - 4
+     - ``clk``
+     - 1,107
+   * - 15
+     - ``reg_clk``
+     - 227
+
+In shift mode the tester has 3 ns of the 10 ns period outside the block on
+every port, counted from the mean clock arrival as in functional mode.
+``scan_out[n]`` repeats ``scan_in[n]`` exactly, one chain length later, because
+a buffer or an inverter at the end of each chain undoes the inversions of the
+scan flops. Inside a chain each flop holds its bit inverted or not by its
+position, and the chain list gives each flop's chain, position and polarity for
+pattern generation. With ``test_mode`` high the reset pins drive the internal
+resets directly, so the tester controls reset during capture. The chip must
+hold ``scan_en`` and ``test_mode`` low in functional operation.
+
+Macros
+======
+
+The block contains 25 SRAM macros of the kit. All their pins are internal, and
+their clocks come from our tree.
+
+.. list-table:: Macros (route 07, macro placement report)
+   :header-rows: 1
+   :widths: 20 8 24 14 34
+
+   * - Master
+     - Count
+     - Use
+     - Size (um)
+     - Place (um)
+   * - ``fakeram_256x128``
+     - 16
+     - bank store, two per bank
+     - 16.72 x 84
+     - bank row, x 26.6 to 353.1, y 46.4 to 131.5
+   * - ``fakeram7_256x32``
+     - 4
+     - V tables
+     - 8.36 x 42
+     - west end, x 2.2 to 23.9, y 47.5 to 132.7
+   * - ``fakeram7_64x28``
+     - 1
+     - request queue
+     - 14.63 x 6
+     - west end, x 2.2 to 16.8, y 38.9 to 44.9
+   * - ``fakeregfile_64x64``
+     - 4
+     - reorder buffer
+     - 8.36 x 28
+     - east end, x 314.2 to 335.9, two at y 2.2 to 30.2 and two at y 146.9 to
+       174.9
+
+Each macro has a single typical Liberty view (0.7 V, 25 C), which we use at
+every corner with a 10% derate on its delays. Every figure that rests on a
+macro's timing or power is therefore an estimate. The table lists those in
+these notes.
+
+.. list-table:: Figures that rest on the typical macro views (route 07)
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Figure
+     - Value
+     - Reason
+   * - setup slack at SS of the worst path into an SRAM
+     - +8.0 ps (flow)
+     - The path ends at the address pin of a V-table SRAM, and the SRAM's
+       setup time comes from its typical view. It ties for the worst path of
+       the flow.
+   * - power on the workload run at TT
+     - 204.6 mW (sign-off)
+     - The macros' power.
+   * - static IR drop
+     - 2.56% on VDD, 2.35% on VSS (sign-off)
+     - The same power.
+
+The kit ships no simulation model that matches the 64x28 SRAM or the 64x64
+register file. A netlist simulation of the block needs our models of their
+ports from ``rtl/models`` instead.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+The Makefile builds these views from the routed database, in ``build/flow``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 58
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``rqe_top.final.gds``
      - The block's layout with the cells and macros merged in.
    * - LEF
+     - ``views/rqe_top.lef``
      - The abstract, with pins, obstructions and the reserved M7 tracks left
        open.
    * - Liberty
-     - Timing model of the block at the slow and fast corners.
+     - ``views/rqe_top.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - Timing model of the routed block in functional mode, one per corner.
    * - netlist
+     - ``rqe_top.final.v``
      - The routed Verilog netlist, with the scan chains stitched.
+   * - chain list
+     - ``scan_chains.txt``
+     - Chain, position and polarity of every scan flop.
    * - SPEF
-     - The routed parasitics.
+     - ``rqe_top.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - The routed parasitics. The three files are the same, because the kit has
+       one set of extraction rules.
    * - SDC
-     - The block's constraints for functional and shift mode.
+     - ``views/rqe_top.sdc``
+     - The functional constraints as the routed block sees them. The shift
+       constraints are ``constraints/rqe_top_shift.sdc``.
 
-Routing over the block
-======================
+What the Liberty view leaves out
+--------------------------------
 
-Every fourth M7 track over the block is reserved for the chip, counting from
-the first track of the kit's M7 grid at the west edge (tracks 0, 4, 8 and so
-on). The block leaves those tracks empty over the full height of the die, its
-power via stacks included. The chip may route
-its signals north and south across the block on them. No other track is
-open to the chip over the block, because M1 to M7 carry the block's signals
-and M8 and M9 its power.
+The Liberty views are timing models extracted from the routed block at each
+corner with the functional constraints. They describe the block at its pins
+and leave out the following.
 
-The block meets its static IR limit of 3% on each rail measured from its
-M8 and M9 straps. The chip's drop down to those straps comes on top of it, so
-the chip's grid must budget for the sum.
+* Paths inside the block. These appear only as a minimum period and a minimum
+  pulse width on each clock pin, and hold inside the block is not modeled at
+  all. Our own sign-off covers both.
+* The shift and capture modes. ``scan_en`` and ``test_mode`` have no arcs,
+  because the functional constraints hold them at 0, and the scan ports carry
+  functional arcs only.
+* Paths between ``clk`` and ``reg_clk``, which are all internal crossings. The
+  reset pins carry only the one-period bound of the functional constraints,
+  with no hold check.
+* Power. The views hold no leakage or internal power, and the chip takes our
+  figure from the last table of the macro section.
+* Crosstalk. The arcs count coupling capacitance as grounded, without
+  crosstalk delay or noise, and a chip wire on a reserved track is in none of
+  our analyses.
+* The clock trees beyond their insertion. The skew among our registers and the
+  offset of the port registers are folded into the port arcs.
+* The macros' own corners, as the macro section says.
+
+Our outputs were closed at the loads of the port-budget table. The arcs follow
+the load up to each output's limit in the views (46 to 184 fF), and the chip's
+analysis sees what a heavier load costs.
+
+.. list-table:: Internal limits in the Liberty views, in ps (route 07)
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``clk`` minimum period
+     - 683.8
+     - 573.7
+     - 557.6
+   * - ``reg_clk`` minimum period
+     - 829.6
+     - 599.1
+     - 476.0
