@@ -100,6 +100,8 @@ set scan_chain_file $results_dir/scan_chains.txt
 # Placement
 set place_density 0.62
 set slow_rc_layer M5
+set output_region_reach 24.0
+set output_side_pattern {^u_rob\.(head|head_word|head_after|written|landing_valid|landing_due|rep_valid|rep_last|rep_esi|count|rob_alloc_ready|symbol_sent)(\[|\$)|^u_rob\.u_output_gate\.}
 
 # Clock tree (times in ps)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
