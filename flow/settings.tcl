@@ -114,7 +114,7 @@ set scan_tree_levels {BUFx4_ASAP7_75t_L 32 BUFx8_ASAP7_75t_L 12 BUFx12f_ASAP7_75
 
 # Repair behind the tree (ps)
 set port_buffer_cell BUFx4_ASAP7_75t_L
-set setup_margin 5
+set setup_margin 20
 set hold_margin 5
 set macro_hold_uncertainty 20
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_L}
