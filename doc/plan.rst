@@ -606,6 +606,33 @@ and east ends must also sit within 30 ps of the mean clock arrival at every
 corner, so the tree balances the two ends of the row against the middle,
 about 175 um away.
 
+The tree is built in four steps.
+
+1. Each clock gate whose registers spread over more than one band or stretch
+   gets a copy in every band and stretch that holds at least eight of them. A
+   stretch is an eighth of the core width, about 44 um, and the bands are split
+   at the middle of the bank row. A bank's 256 read registers, for example,
+   straddle the row and span up to 220 um, and their one gate would otherwise
+   drive a branch of its own across both bands. The copies sit among their
+   registers, so every gated branch is about as long as a plain leaf cluster.
+2. The SRAM clock pins leave the tree while it is built. The tree builder
+   would otherwise balance them as macros with their own insertion delay,
+   which put them 15 ps either side of the registers.
+3. The tree builder builds both trees. Each SRAM clock pin then gets a buffer
+   of its own beside it, fed from the net that feeds the nearest leaf buffer,
+   so it hangs on the register tree at the leaf level.
+4. The tree builder balances by its own measure, which left about 50 ps
+   between the registers by the mean of the early and late arrival, the measure
+   of the port budgets and of sign-off. We even it out on that measure in up to
+   eight passes. Each pass walks down from the root and delays, by one small
+   buffer, the largest branches whose latest pin stays at least 20 ps before
+   the latest pin of the tree, so no pass moves the latest arrival by much.
+
+The clock wires are estimated on M5 for the tuning. On route 07, with the
+stock tree, the estimated arrivals matched the routed ones within 10 ps in
+every region of the core. Estimating on M6, where the trunks run, built the
+same tree and only moved the estimates.
+
 The ``reg_clk`` tree is small. It enters beside ``clk`` and serves the register
 port logic on the south edge west of the middle, under the same layer rule.
 The clock-pin slew at the typical corner must stay within 60 ps in both trees,

@@ -3,11 +3,132 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 open_stage 8_placed
 
+# Bank row, which splits the core into the south and north bands
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_low {}
+set row_high {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_macro_master} continue
+    set box [$inst getBBox]
+    lappend row_low [$box yMin]
+    lappend row_high [$box yMax]
+}
+set band_split [expr {([tcl::mathfunc::min {*}$row_low] + [tcl::mathfunc::max {*}$row_high]) / 2}]
+set stretch_width [expr {[$core dx] / double($clock_stretches)}]
+
+proc clock_region {x y} {
+    global band_split stretch_width core clock_stretches
+    set stretch [expr {min($clock_stretches - 1, max(0, int(($x - [$core xMin]) / $stretch_width)))}]
+    return [list [expr {$y < $band_split ? "s" : "n"}] $stretch]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Clock gates by band and stretch
+# A gate whose registers spread along a band, or across the bank row, gets a
+# copy in each band and stretch that holds enough of them. Each copy then
+# sits among its registers, so its branch is as short as a plain leaf cluster
+# and the tree can balance it against the rest.
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set groups [dict create]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend groups [clock_region {*}[iterm_xy $iterm]] $iterm
+    }
+    if {[dict size $groups] < 2} continue
+
+    # Small groups join the nearest large one
+    set centres [dict create]
+    dict for {region iterms} $groups {
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            lassign [iterm_xy $iterm] pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        dict set centres $region [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+    }
+    set large [dict filter $groups script {region iterms} { expr {[llength $iterms] >= $clock_gate_min_group} }]
+    if {[dict size $large] < 2} continue
+    dict for {region iterms} $groups {
+        if {[dict exists $large $region]} continue
+        lassign [dict get $centres $region] x y
+        set best ""
+        set best_distance Inf
+        dict for {other others} $large {
+            lassign [dict get $centres $other] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        dict lappend large $best {*}$iterms
+    }
+
+    # The largest group stays on the gate itself
+    set order [lsort -integer -decreasing -index 1 [lmap {region iterms} $large { list $region [llength $iterms] }]]
+    foreach entry [lrange $order 1 end] {
+        set region [lindex $entry 0]
+        set name "[$inst getName]_[join $region {}]"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set x 0.0
+        set y 0.0
+        foreach iterm [dict get $large $region] {
+            lassign [iterm_xy $iterm] pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set count [llength [dict get $large $region]]
+        $copy setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+puts "cts: $gate_copies clock gate copies by band and stretch"
+connect_supplies
+detailed_placement
+
+# SRAM clock pins
+# They leave the tree while it is built, which would otherwise balance them
+# as macros with their own insertion delay, and go on a leaf of the register
+# tree beside them afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+
 # Clock trees
 # Both trees start at their pins on M7 at the middle of the south edge. The
 # rules have already limited clock nets above the leaf buffers to M6 and M7.
-# The SRAM and register-file clock pins stay on the tree, which balances them
-# with the registers around them.
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
@@ -16,12 +137,81 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 
+proc sta_pin {iterm} {
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]]] {
+        if {[sta::sta_to_db_pin $pin] eq $iterm} {
+            return $pin
+        }
+    }
+    error "cts: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Leaf buffers below a net, through buffers only: those that drive
+# registers alone
+proc leaf_buffers {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set registers 0
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+                incr others
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                incr registers
+            } else {
+                incr others
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$registers > 0 && $others == 0 && $driver ne "NULL" \
+                && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaves_by_net [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    if {![dict exists $leaves_by_net $net_name]} {
+        dict set leaves_by_net $net_name [leaf_buffers [$block findNet $net_name]]
+    }
+    lassign [iterm_xy $iterm] x y
+    set best ""
+    set best_distance Inf
+    foreach leaf [dict get $leaves_by_net $net_name] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer below $net_name for [[$iterm getInst] getName]"
+    }
+
+    # The pin gets a buffer of its own beside it, a sibling of the leaf buffer
+    $iterm connect [[$best findITerm A] getNet]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [sta_pin $iterm] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_macro -net_name clock_macro
+}
+puts "cts: [llength $macro_clocks] macro clock pins on leaves of the register tree"
+
 # Scan enable tree
 # Repair left scan_en as a buffer and inverter chain up to 39 deep. Every SE
 # pin goes back onto the port net and the old cells are removed. The pins are
 # then grouped by place into clusters that each get a buffer at their centre,
 # level by level, until the port drives few enough of them.
-set block [ord::get_db_block]
 set scan_net [[$block findBTerm scan_en] getNet]
 set old_cells {}
 set sinks {}
@@ -78,7 +268,6 @@ proc split_groups {pins size} {
     return [concat [split_groups [lrange $sorted 0 $cut-1] $size] [split_groups [lrange $sorted $cut end] $size]]
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set loads [get_pins -of_objects [sta::db_net_to_sta $scan_net] -filter "direction == input"]
 set level 0
 foreach {cell size} $scan_tree_levels {
@@ -103,7 +292,143 @@ foreach {cell size} $scan_tree_levels {
     incr level
 }
 connect_supplies
+detailed_placement
 
+# Skew tuning
+# The tree builder balances by its own measure, which left the registers of
+# clk about 50 ps apart by the mean of early and late arrival, the measure of
+# the port budgets and of sign-off's skew. We even it out ourselves on the
+# same measure, by delaying early branches a buffer at a time.
+proc clock_arrival {iterm} {
+    set pin [sta_pin $iterm]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || $late > 1e20} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Clock nets below a port, each with its register and macro pins and the
+# nets of the buffers and gates that it drives
+proc clock_nets {port} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm $port] getNet]]
+    set nets [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set sinks {}
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [$master getName]
+            if {[regexp {^(BUF|INV|CKINV)} $name]} {
+                lappend children [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $name]} {
+                lappend children [[$inst findITerm GCLK] getNet]
+            } elseif {[$master isBlock] || [$master isSequential]} {
+                lappend sinks $iterm
+            }
+        }
+        dict set nets $net [list $sinks $children]
+        lappend pending {*}$children
+    }
+    return $nets
+}
+
+# Earliest, latest and mean arrival below a net, with the count of pins
+proc subtree_arrivals {net nets arrivals_name} {
+    upvar $arrivals_name arrivals
+    lassign [dict get $nets $net] sinks children
+    set low Inf
+    set high -Inf
+    set sum 0.0
+    set count 0
+    foreach iterm $sinks {
+        set time [clock_arrival $iterm]
+        if {$time eq ""} continue
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    foreach child $children {
+        lassign [subtree_arrivals $child $nets arrivals] child_low child_high child_sum child_count
+        set low [expr {min($low, $child_low)}]
+        set high [expr {max($high, $child_high)}]
+        set sum [expr {$sum + $child_sum}]
+        incr count $child_count
+    }
+    dict set arrivals $net [list $low $high $sum $count]
+    return [list $low $high $sum $count]
+}
+
+# Each pass delays, by one buffer, the largest branches that come early
+# against the latest pin and can take the buffer without passing it
+proc tune_clock_skew {port passes} {
+    global clock_tune_buffer clock_tune_load_buffer clock_tune_step
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [[$block findBTerm $port] getNet]
+    set added 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set nets [clock_nets $port]
+        set arrivals [dict create]
+        lassign [subtree_arrivals $root $nets arrivals] low high
+        puts [format "cts: tuning pass %d, %s arrivals %.1f to %.1f ps" $pass $port $low $high]
+
+        set count 0
+        set pending [list $root]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            lassign [dict get $arrivals $net] net_low net_high sum pins
+            if {$pins == 0} continue
+            set driver [$net getFirstOutput]
+            set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+            if {$net ne $root && $net_high + $clock_tune_step <= $high \
+                    && [regexp {^(BUF|ICG)} $master]} {
+                set inst [$driver getInst]
+                set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+                lassign [$inst getLocation] x y
+                insert_buffer -buffer_cell $clock_tune_buffer -load_pins [sta_pin $input] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clock_tune -net_name clock_tune
+                incr count
+                continue
+            }
+            lassign [dict get $nets $net] sinks children
+            lappend pending {*}$children
+
+            # Registers that hang on a net above the leaves go behind a buffer
+            # of their own once they come early
+            set early {}
+            foreach iterm $sinks {
+                set time [clock_arrival $iterm]
+                if {$time ne "" && $time + $clock_tune_step <= $high} {
+                    lappend early $iterm
+                }
+            }
+            if {[llength $children] > 0 && [llength $early] == [llength $sinks] && [llength $early] > 0} {
+                lassign [[lindex $early 0] getAvgXY] found x y
+                insert_buffer -buffer_cell $clock_tune_load_buffer -load_pins [lmap iterm $early { sta_pin $iterm }] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clock_tune -net_name clock_tune
+                incr count
+            }
+        }
+        puts "cts: tuning pass $pass delays $count branches of $port"
+        incr added $count
+        if {$count == 0} break
+        detailed_placement
+    }
+    return $added
+}
+
+tune_clock_skew clk $clock_tune_passes
+connect_supplies
 detailed_placement
 check_placement
 

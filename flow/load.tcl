@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 # clock tree the constraints are read here with ideal clocks. Later stages
 # read them once their parasitics are set, with read_constraints_after_tree.
 proc open_stage {previous {corners SS} {clocks ideal}} {
-    global results_dir sdc_file platform_dir slow_rc_layer dont_use_cells flow_dir
+    global results_dir sdc_file platform_dir clock_rc_layer dont_use_cells flow_dir
     if {[llength $corners] > 1} {
         define_corners {*}$corners
         foreach corner $corners {
@@ -25,7 +25,7 @@ proc open_stage {previous {corners SS} {clocks ideal}} {
         read_sdc $sdc_file
     }
     source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer $slow_rc_layer
+    set_wire_rc -clock -layer $clock_rc_layer
     set_dont_use $dont_use_cells
     uplevel #0 [list source $flow_dir/rules.tcl]
     run_hook open_stage

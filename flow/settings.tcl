@@ -99,11 +99,20 @@ set scan_chain_file $results_dir/scan_chains.txt
 
 # Placement
 set place_density 0.62
-set slow_rc_layer M5
 set output_region_reach 24.0
 set output_side_pattern {^u_rob\.(head|head_word|head_after|written|landing_valid|landing_due|rep_valid|rep_last|rep_esi|count|rob_alloc_ready|symbol_sent)(\[|\$)|^u_rob\.u_output_gate\.}
 
 # Clock tree (times in ps)
+# Clock wires are estimated on M5.
+set clock_rc_layer M5
+set bank_macro_master fakeram_256x128
+set clock_stretches 8
+set clock_gate_pattern ICG*
+set clock_gate_min_group 8
+set clock_tune_passes 8
+set clock_tune_step 20
+set clock_tune_buffer BUFx2_ASAP7_75t_L
+set clock_tune_load_buffer BUFx6f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 35
