@@ -8,7 +8,7 @@ FLOW_STAMPS := $(FLOW_DIR)/stamps
 
 FLOW_ENV := FLOW_RESULTS=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath tools/hooks)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rules.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rules.tcl $(wildcard tools/hooks/*.tcl)
 
 # A stage's inputs are compared by content: a stamp is rewritten, and its
 # time moves, only when the sum of its file changes.
