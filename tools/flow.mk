@@ -131,7 +131,10 @@ $(FLOW_DIR)/14_final.odb: $(call stamp,$(FLOW_DIR)/13_eco.odb $(FLOW_SDC) $(FLOW
 	$(call run_stage,finish,flow/finish.tcl)
 	@cat $(FLOW_DIR)/final.rpt
 
+# The finish stage writes these beside the final database. The recipe has
+# make read their times again once the stage has run, so the GDS follows.
 $(FLOW_DIR)/rqe_top.final.def $(FLOW_DIR)/rqe_top.final.v: $(FLOW_DIR)/14_final.odb
+	@test -f $@
 
 # GDS from the final DEF, merged in KLayout with the cells' layouts. The
 # fakeram macros have no layout in the kit and stay empty.

@@ -9,6 +9,7 @@ VIEWS_FINAL := $(FLOW_DIR)/14_final.odb $(FLOW_COMMON)
 
 # The finish stage writes these beside the final database
 $(foreach corner,$(FLOW_CORNERS),$(FLOW_DIR)/rqe_top.$(corner).spef): $(FLOW_DIR)/14_final.odb
+	@test -f $@
 
 # Runs one view script in laypnr with its log; extra variables come first
 define run_view
@@ -77,7 +78,7 @@ $(FLOW_DIR)/pictures/abstract-block.png: $(VIEWS_DIR)/rqe_top.lef flow/abstract_
 # only once every check of the set has passed.
 HANDOFF_FILES := rqe_top.gds rqe_top.def rqe_top.v rqe_top.lef \
 	$(foreach corner,$(FLOW_CORNERS),rqe_top.$(corner).lib rqe_top.$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),rqe_top.$(mode).sdc) rqe_top.rules.rpt
+	$(foreach mode,$(HANDOFF_MODES),rqe_top.$(mode).sdc) rqe_top.rules.rpt rqe_top.scan_chains.txt
 
 define copy
 	@mkdir -p $(dir $@)
@@ -92,6 +93,12 @@ $(HANDOFF_DIR)/rqe_top.v: $(FLOW_DIR)/rqe_top.final.v
 	$(copy)
 $(HANDOFF_DIR)/rqe_top.rules.rpt: $(FLOW_DIR)/rules.rpt
 	$(copy)
+$(HANDOFF_DIR)/rqe_top.scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
+	$(copy)
+
+# The scan stitch stage writes the chain list beside its database
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_stitch.odb
+	@test -f $@
 $(foreach corner,$(FLOW_CORNERS),$(HANDOFF_DIR)/rqe_top.$(corner).spef): $(HANDOFF_DIR)/%: $(FLOW_DIR)/%
 	$(copy)
 $(addprefix $(HANDOFF_DIR)/,rqe_top.lef $(foreach corner,$(FLOW_CORNERS),rqe_top.$(corner).lib) \
