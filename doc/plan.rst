@@ -677,6 +677,45 @@ inside the 300 ps. The minimum outside delay is 0 on all ports, so each input
 path must exceed the hold uncertainty plus the port register's offset from the
 mean, and hold buffers may be needed at the FF corner.
 
+Design margins
+==============
+
+The limits are those of the specification. The block must also keep passing
+after a metal ECO and a run on another machine, so the flow aims inside them
+by margins of its own, each sized by what we saw move between runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Figure
+     - Limit
+     - Aim
+     - Derivation
+   * - main clock skew at SS
+     - 60 ps
+     - 45 ps or less
+     - With the stock tree the skew moved from 40 to 55 ps between placements
+       of the same settings, so 15 ps is kept back. The tuned tree gave 30 to
+       36 ps over three placements (clock 01).
+   * - setup slack at SS in sign-off
+     - 0
+     - +15 ps or more
+     - Sign-off read between 2.3 ps below and 3.7 ps above the flow's last
+       slack, and a metal ECO or a new placement moved the worst path by
+       about 10 ps. The repair rounds aim at 20 ps before routing and 8 ps
+       after it.
+   * - hold slack at FF in sign-off
+     - 0
+     - positive
+     - Repair aims at 5 ps, and sign-off read 1.8 ps less than the flow on
+       the same layout, so about 3 ps remain.
+
+The record of sign-off allows 2% of the period, 13.8 ps, between a run and the
+recorded figures. A re-run of the same commit is expected to give the same
+layout, since the flow repeats exactly at a fixed thread count, and the four-
+and eight-thread runs of route 08 also came out the same.
+
 Timing plan
 ===========
 
