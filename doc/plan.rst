@@ -7,16 +7,17 @@ encoder slices of the line-card ASIC. The precode block upstream solves each
 source block and streams its intermediate symbols to us. A repair symbol is the
 XOR of the intermediate symbols that its tuple names, so the block is a tuple
 generator in front of a wide gather-and-XOR engine. It is one flat level,
-``rqe_top``, on ASAP7 at 1.45 GHz, with 25 SRAM macros and about 86,400 cells
-at seven accumulator slots.
+``rqe_top``, on ASAP7 at 1.45 GHz, with 25 SRAM macros and seven accumulator
+slots. Synthesis of the frozen RTL gives 86,726 cells, and the routed layout
+of route 08 holds 117,034 standard cells.
 
 A symbol is 128 bytes and travels as four 256-bit words, word 0 first. The store
 holds two blocks of up to 256 intermediate symbols, so one block loads while
 the other encodes. Ports, handshakes and registers are specified in the
 interface specification, and the chip-level view is in the integration notes.
-The figures in this plan are estimates until synthesis and the trial
-placement replace it, and figures that include an SRAM path rest on the kit's
-abstract, typical-only macro models.
+Figures worked out before synthesis are called estimates, measured figures
+name the run that made them, and figures that include an SRAM path rest on the
+kit's abstract, typical-only macro models.
 
 Data flow
 =========
@@ -427,7 +428,8 @@ A slot is held from issue until its word 3 is taken, about 18 cycles for a
 symbol of mean degree, so about 18 / 5.67 = 3.2 slots are busy on average. The
 requirements expect throughput to fall roughly in proportion below eight slots.
 In this design it should not fall until about four, and the workload run at the
-chosen ``NUM_SLOTS`` is what decides. At seven slots it gives about 259 Gb/s.
+chosen ``NUM_SLOTS`` is what decides. At seven slots it gives 258.8 Gb/s
+(sign-off 02).
 
 The workload run of the testbench sends random ESIs against a block of L near
 256, with the output always ready. It measures a sustained window of at least
@@ -462,9 +464,9 @@ accepted. The first estimate, by part, was this.
    * - total
      - 89,000
 
-Synthesis corrects it. Eight slots come to about 96,600 cells, not 89,000,
-because a slot with its share of the scheduler and the reorder buffer takes
-about 10,200 cells rather than 8,600.
+The first synthesis (synth 01) corrects it. Eight slots come to about 96,600
+cells, not 89,000, because a slot with its share of the scheduler and the
+reorder buffer takes about 10,200 cells rather than 8,600.
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +534,11 @@ In each band the crossbar is sliced by bit along the row, so bank data runs
 east and west on M4 and M6, and the slot selects and enables cross the row
 north to south on M5 and M7 over the macros. Slot control and the scheduler sit
 in the south band near the middle, which keeps the pick loop short. The request
-queue and the tuple generator sit at the west end near the input pins, with the
-V tables two in each band when the bands are at least 42 um tall and in the row
-otherwise. The reorder buffer sits at the east end next to the output pins, two
+queue and the tuple generator sit at the west end near the input pins. The V
+tables stand in the row at its west end, two high in two columns. The bands
+are over 42 um tall, but a V table in a band would fill 42 um of it beside the
+input pins and cut the band in two, while in the row it costs nothing (place
+01). The reorder buffer sits at the east end next to the output pins, two
 register files in each band. The register port logic sits on the south edge,
 and the main clock enters at the middle of the south edge.
 
@@ -600,11 +604,11 @@ Clocking
 The main tree enters at the middle of the south edge. Above the leaf buffers it
 routes on M6 and M7 only, with the vertical trunks on M7 off the reserved tracks
 and the horizontal spans along the bands on M6. Leaf buffers in each band drive
-the flops of their slice and the SRAM clock pins in the nearby channels. The
-skew in the main domain must stay within 60 ps. The port registers at the west
-and east ends must also sit within 30 ps of the mean clock arrival at every
-corner, so the tree balances the two ends of the row against the middle,
-about 175 um away.
+the flops of their slice, and each SRAM clock pin in the nearby channels has a
+buffer of its own at the same level of the tree. The skew in the main domain
+must stay within 60 ps. The port registers at the west and east ends must also
+sit within 30 ps of the mean clock arrival at every corner, so the tree
+balances the two ends of the row against the middle, about 175 um away.
 
 The tree is built in four steps.
 
@@ -632,6 +636,12 @@ The clock wires are estimated on M5 for the tuning. On route 07, with the
 stock tree, the estimated arrivals matched the routed ones within 10 ps in
 every region of the core. Estimating on M6, where the trunks run, built the
 same tree and only moved the estimates.
+
+On route 08 the flow made 272 clock gate copies, gave the 29 SRAM and
+register-file clock pins a buffer each, and added 1,749 tuning buffers in
+eight passes. Its skew with the macros is 30.3, 29.6 and 30.3 ps at SS, TT and
+FF, the SRAM pins sit between 16.4 ps before and 11.6 ps after the mean
+arrival, and the mean insertion at SS is 356.7 ps (clock 01).
 
 The ``reg_clk`` tree is small. It enters beside ``clk`` and serves the register
 port logic on the south edge west of the middle, under the same layer rule.
@@ -746,8 +756,9 @@ The 40-cycle bound pins the tuple and gather pipeline, so extra stages cannot
 absorb the first two paths. The crossbar logic is an 8-to-1 AND-OR and an XOR,
 about 150 ps at SS, which leaves roughly 450 ps of the period for
 clock-to-output, setup, uncertainty, derate and the wire along the band. The
-trial placement must show that the longest bank bit fits. SLVT is limited to
-25% of instances and goes first to this path. The padding rule widens the
+routed layouts show that the longest bank bit fits, and in setup 01 the worst
+bank-to-slot path kept 68.6 ps at SS. SLVT is limited to 25% of instances and
+goes first to this path. Route 08 uses 8.1%. The padding rule widens the
 five-input AND-OR cells that synthesis may choose for the crossbar, which adds
 to the density of the bands.
 
