@@ -3,6 +3,12 @@ Runs
 
 One row for each run that decided something. Slacks are in ps at the slow
 corner, and each record beside this file gives the reports behind its row.
+Overflow counts the gcell edges left without a free track at global route, and
+the DRC count is the router's, except where a row names the deck. A run on
+another run's layout says "as route NN" for each figure that it did not
+measure again. The TNS, area
+and cell counts of runs D and G of clock 01 come from their kept final
+reports, and route 08 is recorded in clock 01.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +94,15 @@ corner, and each record beside this file gives the reports behind its row.
      - 0
      - 42,908
      - 123,447
+   * - ``signoff-01``
+     - whole sign-off of route 03, 25 passed, failed crossings, IR, DRC and record
+     - +11.6
+     - 0
+     - +7.2 (FF)
+     - as route 03
+     - 504 deck markers, 0 router violations
+     - as route 03
+     - as route 03
    * - ``route-04``
      - routed, GDS and views, sign-off with IR
      - +7.2
@@ -124,3 +139,84 @@ corner, and each record beside this file gives the reports behind its row.
      - 0
      - 42,643
      - 123,539
+   * - ``signoff-02``
+     - whole sign-off of route 07, 27 passed, failed only drc and record on the pending rows
+     - +5.7
+     - 0
+     - +7.3 (FF)
+     - as route 07
+     - 0 deck markers outside the stock classes
+     - as route 07
+     - as route 07
+   * - ``views-01``
+     - hand-off views of route 07, abstract and SDC checks passed
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+   * - ``rules-01``
+     - rule report of route 07, 0 reserved-track wires, 0 trunk wires off M6 and M7, 0 padding misses
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+     - as route 07
+   * - ``setup-01``
+     - routed, GDS and views, sign-off slack, clocks and electrical
+     - +40.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 42,297
+     - 118,303
+   * - ``clock-01`` D
+     - routed, final database
+     - -19.3
+     - -69.8
+     - +8.5 (FF)
+     - not kept
+     - 0
+     - 42,888
+     - 124,904
+   * - ``clock-01`` F
+     - routed, final database
+     - +8.1
+     - 0
+     - +7.9 (FF)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - ``clock-01`` G
+     - routed, final database
+     - +26.6
+     - 0
+     - +7.0 (FF)
+     - not kept
+     - 0
+     - 42,487
+     - 116,711
+   * - ``clock-01`` H
+     - routed, final database, at four threads
+     - +34.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 42,468
+     - 117,034
+   * - ``route-08``
+     - routed, GDS and views (the layout of commit ``85e036e``)
+     - +34.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 42,468
+     - 117,034
