@@ -6,9 +6,8 @@ corner, and each record beside this file gives the reports behind its row.
 Overflow counts the gcell edges left without a free track at global route, and
 the DRC count is the router's, except where a row names the deck. A run on
 another run's layout says "as route NN" for each figure that it did not
-measure again. The TNS, area
-and cell counts of runs D and G of clock 01 come from their kept final
-reports, and route 08 is recorded in clock 01.
+measure again. The TNS, area and cell counts of runs D and G of clock 01 come
+from their kept final reports, and route 08 is recorded in clock 01.
 
 .. list-table::
    :header-rows: 1
