@@ -8,7 +8,7 @@ source block and streams its intermediate symbols to us. A repair symbol is the
 XOR of the intermediate symbols that its tuple names, so the block is a tuple
 generator in front of a wide gather-and-XOR engine. It is one flat level,
 ``rqe_top``, on ASAP7 at 1.45 GHz, with 25 SRAM macros and seven accumulator
-slots. Synthesis of the frozen RTL gives 86,726 cells, and the routed layout
+slots. Synthesis at RTL freeze gives 86,726 cells, and the routed layout
 of route 08 holds 117,034 standard cells.
 
 A symbol is 128 bytes and travels as four 256-bit words, word 0 first. The store
