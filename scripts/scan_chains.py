@@ -58,7 +58,8 @@ def read_netlist(path):
     return cells, driver, alias
 
 
-# From scan_out back through buffers and inverters to the last flop
+# From scan_out back through buffers, hold delay cells and inverters to the
+# last flop
 def tail(cells, driver, alias, chain):
     net = f"scan_out[{chain}]"
     inverters = 0
@@ -74,7 +75,7 @@ def tail(cells, driver, alias, chain):
         inputs = [pin for pin in pins if pin not in ("Y",)]
         if master.startswith(("INV", "CKINV")) and inputs == ["A"]:
             inverters += 1
-        elif not (master.startswith("BUF") and inputs == ["A"]):
+        elif not (master.startswith(("BUF", "HB")) and inputs == ["A"]):
             fail(f"scan_out[{chain}] reaches {master} {name}, which is no buffer or inverter")
         net = pins["A"]
     fail(f"scan_out[{chain}] does not reach a flop within 64 cells")
