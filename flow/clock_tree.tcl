@@ -3,26 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 open_stage 8_placed
 
-# Bank row, which splits the core into the south and north bands
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set row_low {}
-set row_high {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $bank_macro_master} continue
-    set box [$inst getBBox]
-    lappend row_low [$box yMin]
-    lappend row_high [$box yMax]
-}
-set band_split [expr {([tcl::mathfunc::min {*}$row_low] + [tcl::mathfunc::max {*}$row_high]) / 2}]
-set stretch_width [expr {[$core dx] / double($clock_stretches)}]
-
-proc clock_region {x y} {
-    global band_split stretch_width core clock_stretches
-    set stretch [expr {min($clock_stretches - 1, max(0, int(($x - [$core xMin]) / $stretch_width)))}]
-    return [list [expr {$y < $band_split ? "s" : "n"}] $stretch]
-}
 
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -31,84 +13,6 @@ proc iterm_xy {iterm} {
     }
     return [list $x $y]
 }
-
-# Clock gates by band and stretch
-# A gate whose registers spread along a band, or across the bank row, gets a
-# copy in each band and stretch that holds enough of them. Each copy then
-# sits among its registers, so its branch is as short as a plain leaf cluster
-# and the tree can balance it against the rest.
-set gate_copies 0
-foreach inst [$block getInsts] {
-    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    set groups [dict create]
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        dict lappend groups [clock_region {*}[iterm_xy $iterm]] $iterm
-    }
-    if {[dict size $groups] < 2} continue
-
-    # Small groups join the nearest large one
-    set centres [dict create]
-    dict for {region iterms} $groups {
-        set x 0.0
-        set y 0.0
-        foreach iterm $iterms {
-            lassign [iterm_xy $iterm] pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-        }
-        dict set centres $region [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-    }
-    set large [dict filter $groups script {region iterms} { expr {[llength $iterms] >= $clock_gate_min_group} }]
-    if {[dict size $large] < 2} continue
-    dict for {region iterms} $groups {
-        if {[dict exists $large $region]} continue
-        lassign [dict get $centres $region] x y
-        set best ""
-        set best_distance Inf
-        dict for {other others} $large {
-            lassign [dict get $centres $other] other_x other_y
-            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-            if {$distance < $best_distance} {
-                set best $other
-                set best_distance $distance
-            }
-        }
-        dict lappend large $best {*}$iterms
-    }
-
-    # The largest group stays on the gate itself
-    set order [lsort -integer -decreasing -index 1 [lmap {region iterms} $large { list $region [llength $iterms] }]]
-    foreach entry [lrange $order 1 end] {
-        set region [lindex $entry 0]
-        set name "[$inst getName]_[join $region {}]"
-        set copy [odb::dbInst_create $block [$inst getMaster] $name]
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block ${name}_gclk]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        set x 0.0
-        set y 0.0
-        foreach iterm [dict get $large $region] {
-            lassign [iterm_xy $iterm] pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        set count [llength [dict get $large $region]]
-        $copy setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
-        $copy setPlacementStatus PLACED
-        incr gate_copies
-    }
-}
-puts "cts: $gate_copies clock gate copies by band and stretch"
-connect_supplies
-detailed_placement
 
 # SRAM clock pins
 # They leave the tree while it is built, which would otherwise balance them
@@ -177,7 +81,6 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set leaves_by_net [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm net_name

@@ -105,10 +105,6 @@ set output_side_pattern {^u_rob\.(head|head_word|head_after|written|landing_vali
 # Clock tree (times in ps)
 # Clock wires are estimated on M5.
 set clock_rc_layer M5
-set bank_macro_master fakeram_256x128
-set clock_stretches 8
-set clock_gate_pattern ICG*
-set clock_gate_min_group 8
 set clock_tune_passes 8
 set clock_tune_step 20
 set clock_tune_buffer BUFx2_ASAP7_75t_L
