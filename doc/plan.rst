@@ -9,7 +9,7 @@ XOR of the intermediate symbols that its tuple names, so the block is a tuple
 generator in front of a wide gather-and-XOR engine. It is one flat level,
 ``rqe_top``, on ASAP7 at 1.45 GHz, with 25 SRAM macros and seven accumulator
 slots. Synthesis at RTL freeze gives 86,726 cells, and the routed layout
-of route 08 holds 117,034 standard cells.
+of route 09 holds 122,043 standard cells.
 
 A symbol is 128 bytes and travels as four 256-bit words, word 0 first. The store
 holds two blocks of up to 256 intermediate symbols, so one block loads while
@@ -610,38 +610,39 @@ must stay within 60 ps. The port registers at the west and east ends must also
 sit within 30 ps of the mean clock arrival at every corner, so the tree
 balances the two ends of the row against the middle, about 175 um away.
 
-The tree is built in four steps.
+The tree is built in three steps.
 
-1. Each clock gate whose registers spread over more than one band or stretch
-   gets a copy in every band and stretch that holds at least eight of them. A
-   stretch is an eighth of the core width, about 44 um, and the bands are split
-   at the middle of the bank row. A bank's 256 read registers, for example,
-   straddle the row and span up to 220 um, and their one gate would otherwise
-   drive a branch of its own across both bands. The copies sit among their
-   registers, so every gated branch is about as long as a plain leaf cluster.
-2. The SRAM clock pins leave the tree while it is built. The tree builder
+1. The SRAM clock pins leave the tree while it is built. The tree builder
    would otherwise balance them as macros with their own insertion delay,
    which put them 15 ps either side of the registers.
-3. The tree builder builds both trees. Each SRAM clock pin then gets a buffer
+2. The tree builder builds both trees. Each SRAM clock pin then gets a buffer
    of its own beside it, fed from the net that feeds the nearest leaf buffer,
    so it hangs on the register tree at the leaf level.
-4. The tree builder balances by its own measure, which left about 50 ps
+3. The tree builder balances by its own measure, which left about 50 ps
    between the registers by the mean of the early and late arrival, the measure
    of the port budgets and of sign-off. We even it out on that measure in up to
    eight passes. Each pass walks down from the root and delays, by one small
    buffer, the largest branches whose latest pin stays at least 20 ps before
    the latest pin of the tree, so no pass moves the latest arrival by much.
 
+Each clock gate keeps all of its registers. A bank's read gate, for example,
+drives 256 registers that straddle the bank row over up to 220 um, so its
+branch is the latest in the tree and the tuning delays the rest to meet it.
+Copies of such gates in each band and stretch of the row shortened these
+branches and took 80 ps off the mean insertion, but our equivalence check
+could not pair the registers behind the copies (sign-off 03), so the gates
+stay as synthesis wrote them.
+
 The clock wires are estimated on M5 for the tuning. On route 07, with the
 stock tree, the estimated arrivals matched the routed ones within 10 ps in
 every region of the core. Estimating on M6, where the trunks run, built the
 same tree and only moved the estimates.
 
-On route 08 the flow made 272 clock gate copies, gave the 29 SRAM and
-register-file clock pins a buffer each, and added 1,749 tuning buffers in
-eight passes. Its skew with the macros is 30.3, 29.6 and 30.3 ps at SS, TT and
-FF, the SRAM pins sit between 16.4 ps before and 11.6 ps after the mean
-arrival, and the mean insertion at SS is 356.7 ps (clock 01).
+On route 09 the flow gave the 29 SRAM and register-file clock pins a buffer
+each and added 1,473 tuning buffers in eight passes. Its skew is 35.2, 30.0
+and 28.7 ps at SS, TT and FF, the SRAM pins sit between 16.1 ps before and
+10.1 ps after the mean arrival, and the mean insertion at SS is 435.5 ps
+(clock 01).
 
 The ``reg_clk`` tree is small. It enters beside ``clk`` and serves the register
 port logic on the south edge west of the middle, under the same layer rule.
@@ -707,7 +708,7 @@ by margins of its own, each sized by what we saw move between runs.
      - 45 ps or less
      - With the stock tree the skew moved from 40 to 55 ps between placements
        of the same settings, so 15 ps is kept back. The tuned tree gave 30 to
-       36 ps over three placements (clock 01).
+       36 ps over four placements (clock 01).
    * - setup slack at SS in sign-off
      - 0
      - +15 ps or more
@@ -724,7 +725,7 @@ by margins of its own, each sized by what we saw move between runs.
 The record of sign-off allows 2% of the period, 13.8 ps, between a run and the
 recorded figures. A re-run of the same commit is expected to give the same
 layout, since the flow repeats exactly at a fixed thread count, and the four-
-and eight-thread runs of route 08 also came out the same.
+and eight-thread runs of routes 08 and 09 also came out the same.
 
 Timing plan
 ===========
@@ -758,7 +759,7 @@ about 150 ps at SS, which leaves roughly 450 ps of the period for
 clock-to-output, setup, uncertainty, derate and the wire along the band. The
 routed layouts show that the longest bank bit fits, and in setup 01 the worst
 bank-to-slot path kept 68.6 ps at SS. SLVT is limited to 25% of instances and
-goes first to this path. Route 08 uses 8.1%. The padding rule widens the
+goes first to this path. Route 09 uses 8.3%. The padding rule widens the
 five-input AND-OR cells that synthesis may choose for the crossbar, which adds
 to the density of the bands.
 

@@ -46,6 +46,7 @@ D      each SRAM pin behind a buffer of its own, passes that  28.2        -19.3 
 F      D, with repair allowed more area for period            35.6        +8.1        +7.9
 G      F, with the reorder buffer's output side held east     35.5        +26.6       +7.0
 H      G, with repair aiming at 20 ps (route 08)              30.3        +34.4       +6.9
+I      H without the gate copies (route 09)                   35.2        +24.4       +7.6
 =====  =====================================================  ==========  ==========  ===========
 
 In A the SRAM pins landed from 97 ps before to 81 ps after the mean. Several
@@ -69,7 +70,9 @@ Route 08
 --------
 
 Route 08 is H, built again by ``make layout`` at eight threads, which gave
-exactly the same figures as the four-thread run. The flow made 272 copies of
+exactly the same figures as the four-thread run. Sign-off 03 read 37.4 ps of
+setup at SS (3.0 ps over the flow), 6.7 ps of hold at FF (0.2 ps under it)
+and 28.8 ps of skew. The flow made 272 copies of
 clock gates, gave the 29 SRAM and register-file clock pins a buffer each, and
 added 1,749 tuning buffers in eight passes. The estimated arrivals went from
 182 to 360 ps before the first pass to 312 to 364 ps before the last.
@@ -92,6 +95,30 @@ so its figures equal those of the functional mode.
 The mean insertion at SS grew from 318 to 357 ps. Port budgets count from the
 mean arrival, so the ports lose only what the 5% derates take from the extra
 39 ps, about 4 ps.
+
+Route 09
+--------
+
+Without the copies each gate drives all of its registers again, and a bank's
+read gate spans both bands. Its branch is the latest in the tree, so the
+tuning delays the rest to meet it, and the mean insertion at SS is 435.5 ps,
+79 ps more than route 08. The skew stays within the aim, and setup at SS
+loses 10 ps, mostly to the 5% derates on the longer tree. The eight passes
+added 1,473 tuning buffers, and the estimated arrivals went from 286 to 434
+ps before the first pass to 399 to 438 ps before the last.
+
+=========  ======  ====================  =========  ===========================
+Corner     Mode    insertion (ps)        skew (ps)  SRAM pins from the mean (ps)
+=========  ======  ====================  =========  ===========================
+SS         func    416.8, 435.5, 452.0   35.2       -16.1 to +10.1
+TT         func    308.7, 324.1, 338.7   30.0       -11.6 to +6.8
+FF         func    245.6, 260.6, 274.3   28.7       -11.0 to +4.9
+=========  ======  ====================  =========  ===========================
+
+The shift mode gives the same figures. ``reg_clk`` has 3.5 ps of skew at
+151.6 ps of insertion at SS. Run I, the same layout at four threads, read
++27.7 ps of setup at SS and +7.5 ps of hold at FF in sign-off's slack group,
+3.3 ps over and 0.1 ps under the flow.
 
 Not checked
 -----------
