@@ -9,15 +9,32 @@ specification defines the ports, handshakes and registers. These notes cover
 what the chip has to provide and what it gets.
 
 The outline was fixed at RTL freeze and stays the same in every layout. The
-other figures come from the layout named in each table, route 07 for now, and will be
-replaced by those of the release layout. Route 07 passed the layout, timing,
-power and IR groups of sign-off that were run on it, and sign-off's DRC and LVS
-have not yet read it.
+other figures come from route 08, the layout that the flow at commit
+``85e036e`` builds and the candidate for release, or from sign-off 03, the
+whole sign-off run on route 08. Each table names its run. The hand-off views of
+route 08 were built at commit ``bf2eafd``.
+
+Sign-off 03 passed every check of the sign-off command on route 08. Its DRC
+read 130 of the die's 648 windows, as the command does by default, and its LVS
+traced the metal and vias to the cells' pins, because the kit has no LVS deck.
+
+.. list-table:: Worst slack (sign-off 03, extracted parasitics)
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Worst path
+   * - setup, SS, functional mode
+     - +37.4 ps
+     - ``rep_ready`` to a reorder buffer output register
+   * - hold, FF, functional and shift mode
+     - +6.7 ps
+     - between two scan flops, on the scan input
 
 Outline and pins
 ================
 
-.. list-table:: Outline (fixed at RTL freeze, route 07)
+.. list-table:: Outline (fixed at RTL freeze, route 08)
    :header-rows: 1
    :widths: 24 76
 
@@ -34,7 +51,7 @@ Every signal pin touches the die edge. The pin shapes are 0.084 x 0.024 um
 on M4, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. Positions in the
 table are pin centres, and the north edge has no pins.
 
-.. list-table:: Pins (route 07, abstract LEF)
+.. list-table:: Pins (route 08, abstract LEF)
    :header-rows: 1
    :widths: 12 50 8 8 22
 
@@ -129,7 +146,7 @@ power straps and M1 to M6 our own wiring. A chip wire on a reserved track
 therefore crosses the block straight from the south edge to the north edge and
 changes layer only outside the outline.
 
-.. list-table:: Reserved tracks and the clock layer rule (route 07)
+.. list-table:: Reserved tracks and the clock layer rule (route 08)
    :header-rows: 1
    :widths: 60 40
 
@@ -138,19 +155,30 @@ changes layer only outside the outline.
    * - reserved M7 tracks, at x = 0.016 + 0.256 k um
      - 1,388 (k = 0 to 1387)
    * - reserved tracks open in the abstract over the whole die height
+       (abstract check)
      - 1,388
    * - our wires on reserved tracks (rule check)
      - 0
    * - clock trunk nets (clock nets above the leaf buffers)
-     - 467
+     - 2,236
    * - trunk wires off M6 and M7 (rule check)
      - 0
    * - length of the other M7 tracks that reads free in the abstract
-     - 35%
+     - 43%
 
-The abstract blocks M1 to M7 only where our wiring lies, and parts of those
-layers read free in it, such as about a third of the other M7 tracks. That
-space is not offered to the chip, and a later layout of the block may fill it.
+The abstract (``rqe_top.lef``) has obstructions on M1 to M7 only, drawn over
+our own wiring there, and none on any other layer. Its supply pins are the
+straps on M8 and M9. Between our wires, on M1 to M6 and on the M7 tracks that
+are not reserved, the abstract reads free, as the last row of the table shows
+for M7. That space is not offered to the chip. The chip must not route over the
+block on M1 to M7 except on the reserved M7 tracks, and its router has to be
+told so, because the abstract alone does not stop it. A later layout of the
+block may fill that space.
+
+The 43% is the share of the length of those tracks along which no M7 shape of
+the abstract comes closer than half a wire width plus the M7 spacing
+(0.048 um), the same test that the abstract check applies to the reserved
+tracks.
 
 Our clock trunks route on M6 and M7 only. On M7 they lie beside the reserved
 tracks, and a chip wire on a reserved track can run 64 nm from one of our
@@ -168,7 +196,7 @@ Below them, M5 and M6 straps and the M1 and M2 cell rails carry the supply into
 the rows. On M7 the grid has only the via stacks from M5 to M8, all off the
 reserved tracks.
 
-.. list-table:: Top straps (route 07, final DEF)
+.. list-table:: Top straps (route 08, abstract LEF)
    :header-rows: 1
    :widths: 8 12 8 38 14 20
 
@@ -190,8 +218,7 @@ reserved tracks.
      - east-west
      - 1.6 um
      - a VSS and a VDD strap with 1.0 um between them in every 5.376 um, VSS
-       first at y = 4.253, VDD last at y = 173.509. Obstruction in the
-       abstract.
+       first at y = 4.253, VDD last at y = 173.509. Pins in the abstract.
      - 32 VDD, 32 VSS
      - x 2.388 to 352.400
 
@@ -224,7 +251,7 @@ takes the share in the table, and the chip's own drop must stay within what is
 left. With bumps elsewhere these figures no longer hold, and we then run the
 analysis again with the chip's bump map.
 
-.. list-table:: Static IR drop (route 07, sign-off at TT, 204.6 mW on the workload run)
+.. list-table:: Static IR drop (sign-off 03 on route 08, at TT, 207.6 mW on the workload run)
    :header-rows: 1
    :widths: 10 20 30 18 22
 
@@ -234,15 +261,15 @@ analysis again with the chip's bump map.
      - Share of the 3%
      - Left for the chip
    * - VDD
-     - 2.56% (17.9 mV)
+     - 2.58% (18.0 mV)
      - request queue SRAM, at (9.5, 42.0) um
-     - 85%
-     - 0.44% (3.1 mV)
+     - 86%
+     - 0.42% (3.0 mV)
    * - VSS
-     - 2.35% (16.4 mV)
+     - 2.36% (16.5 mV)
      - register file ``u_rob.store[3]``, at (331.7, 160.8) um
-     - 78%
-     - 0.65% (4.6 mV)
+     - 79%
+     - 0.64% (4.5 mV)
 
 These figures are estimates, because the macros' power comes from their
 typical views and from the loads of the requirements (3.5 mW for each 256x128
@@ -255,72 +282,128 @@ Clocks
 ``clk`` runs at 1.45 GHz (689.6 ps) in functional mode and ``reg_clk`` at
 250 MHz, with no phase relation between them. In shift mode both run at
 100 MHz. The block's own trees carry each clock from its pin to every register
-and SRAM clock pin of its domain. The table gives the insertion delay from each
-pin to the register clock pins, with extracted parasitics. The shift mode gives
-exactly the same figures, since the trees are the same.
+and SRAM clock pin of its domain. In the main tree each clock gate has a copy in
+every band and stretch of the core where it drives registers, each SRAM clock
+pin hangs on a buffer of its own at the leaf level of the register tree, and
+tuning passes then delay the early branches. The design plan describes the tree
+in its section Clocking. The skew is about 30 ps at every corner, SRAM pins
+included.
 
-.. list-table:: Insertion delay in ps (route 07, clock reports of both modes; port registers from sign-off)
+The table gives the insertion delay from each pin to the register clock pins,
+with extracted parasitics. Each register counts at the mean of its early and
+late arrival, with the constraints' input driver on the clock pin. The shift
+mode gives exactly the same figures, since the trees are the same.
+
+.. list-table:: Insertion delay in ps, functional and shift mode (route 08, clock reports; port registers from sign-off 03)
    :header-rows: 1
-   :widths: 14 10 13 13 13 12 25
+   :widths: 11 8 10 10 10 10 18 23
 
    * - Clock
      - Corner
      - Earliest
      - Mean
      - Latest
-     - Skew
+     - Skew (with SRAM pins)
+     - SRAM pins from the mean
      - Port registers from the mean, at most
    * - ``clk``
      - SS
-     - 290.2
-     - 317.9
-     - 344.5
-     - 54.3
-     - 23.6
+     - 343.8
+     - 356.7
+     - 372.3
+     - 28.5 (30.3)
+     - -14.7 to +11.6
+     - 9.3
    * - ``clk``
      - TT
-     - 217.9
-     - 239.1
-     - 257.0
-     - 39.1
-     - 19.8
+     - 250.2
+     - 263.8
+     - 278.1
+     - 27.8 (29.6)
+     - -15.4 to +11.6
+     - 9.2
    * - ``clk``
      - FF
-     - 177.3
-     - 195.2
-     - 209.7
-     - 32.4
-     - 17.1
+     - 196.9
+     - 211.0
+     - 224.8
+     - 27.9 (30.3)
+     - -16.4 to +11.1
+     - 10.9
    * - ``reg_clk``
      - SS
-     - 150.5
-     - 152.6
-     - 154.3
-     - 3.8
-     - 1.9
+     - 146.9
+     - 151.3
+     - 157.1
+     - 10.2
+     - none
+     - 4.3
    * - ``reg_clk``
      - TT
-     - 112.3
-     - 114.7
-     - 116.6
-     - 4.3
-     - 2.1
+     - 110.6
+     - 114.6
+     - 119.9
+     - 9.2
+     - none
+     - 3.9
    * - ``reg_clk``
      - FF
-     - 90.0
-     - 93.1
-     - 95.3
-     - 5.2
-     - 2.5
+     - 89.9
+     - 93.6
+     - 98.0
+     - 8.2
+     - none
+     - 3.8
 
 The port budgets count from the mean arrival of each clock at our registers,
-not from the clock pin. The chip's tree should therefore treat our clock pin as
-a sink whose insertion delay is the mean in the table, so that the registers of
-the precode block and the packetizer are clocked when ours are on average. For
-example, at SS the precode block's register should be clocked about 318 ps
-after the edge at our ``clk`` pin, and ``sym_data`` then has 280 ps from that
-edge to reach our west pins. The Liberty views describe the trees by minimum
-and maximum clock-tree-path arcs on both clock pins.
+not from the clock pin. The Liberty views carry the insertion as a minimum and
+a maximum clock tree path on each clock pin, the earliest and the latest
+register without our derate, as the next table gives for a sharp edge at the
+pin. The chip's tree should treat our clock pin as a sink whose insertion
+delay is the midpoint of the two at the slew it delivers there, so that the
+registers of the precode block and the packetizer are clocked when ours are on
+average. For example, at SS the precode block's register should then be
+clocked about 330 ps after a sharp edge at our ``clk`` pin, and ``sym_data``
+has 280 ps from that edge to reach our west pins. This use of the views has not
+been tried in a chip session.
+
+.. list-table:: Clock tree paths in the Liberty views, rising edge at 0 ps slew, in ps (route 08, views at ``bf2eafd``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` minimum
+     - ``clk`` maximum
+     - ``clk`` midpoint
+     - ``reg_clk`` minimum
+     - ``reg_clk`` maximum
+     - ``reg_clk`` midpoint
+   * - SS
+     - 306.3
+     - 353.2
+     - 329.8
+     - 131.5
+     - 147.8
+     - 139.6
+   * - TT
+     - 226.0
+     - 266.1
+     - 246.1
+     - 100.1
+     - 112.8
+     - 106.4
+   * - FF
+     - 180.0
+     - 216.5
+     - 198.2
+     - 82.1
+     - 92.8
+     - 87.4
+
+The two tables measure differently. The clock reports read the constraints
+with their input driver on the clock pin and take each register at the mean of
+its early and late arrival, while the views give the earliest and the latest
+arrival from the pin itself. At SS the midpoint of the views is 329.8 ps and
+the mean of the reports 356.7 ps. The chip should use the views.
 
 Port budgets
 ============
@@ -466,37 +549,40 @@ Test
 
 Every flop is on one of 16 scan chains, from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
-``reg_clk`` flops, so no chain crosses clocks. A load takes as many shift
-cycles as the longest chain has flops.
+``reg_clk`` flops, so no chain crosses clocks.
 
-.. list-table:: Scan chains (route 07, chain list of the layout)
+.. list-table:: Scan chains (route 08, chain list of the hand-off set)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
-   * - 0, 1, 5, 6, 8, 9, 10, 12, 13
+   * - 0, 1, 4, 5, 6, 8, 9, 10, 12, 13
      - ``clk``
      - 1,105
-   * - 2, 3, 7, 11, 14
+   * - 2, 7, 11, 14
      - ``clk``
      - 1,106
-   * - 4
+   * - 3
      - ``clk``
-     - 1,107
+     - 1,108
    * - 15
      - ``reg_clk``
      - 227
 
+A load takes as many shift cycles as the longest chain has flops, 1,108.
+
 In shift mode the tester has 3 ns of the 10 ns period outside the block on
-every port, counted from the mean clock arrival as in functional mode.
+every port, counted from the mean clock arrival as in functional mode, as
+``rqe_top.shift.sdc`` of the hand-off set gives.
 ``scan_out[n]`` repeats ``scan_in[n]`` exactly, one chain length later, because
 a buffer or an inverter at the end of each chain undoes the inversions of the
 scan flops. Inside a chain each flop holds its bit inverted or not by its
-position, and the chain list gives each flop's chain, position and polarity for
-pattern generation. With ``test_mode`` high the reset pins drive the internal
-resets directly, so the tester controls reset during capture. The chip must
-hold ``scan_en`` and ``test_mode`` low in functional operation.
+position. The chain list of the hand-off set (``rqe_top.scan_chains.txt``)
+gives each flop's chain, position and polarity for pattern generation. With
+``test_mode`` high the reset pins drive the internal resets directly, so the
+tester controls reset during capture. The chip must hold ``scan_en`` and
+``test_mode`` low in functional operation.
 
 Macros
 ======
@@ -504,7 +590,7 @@ Macros
 The block contains 25 SRAM macros of the kit. All their pins are internal, and
 their clocks come from our tree.
 
-.. list-table:: Macros (route 07, macro placement report)
+.. list-table:: Macros (route 08, macro placement report)
    :header-rows: 1
    :widths: 20 8 24 14 34
 
@@ -540,7 +626,7 @@ every corner with a 10% derate on its delays. Every figure that rests on a
 macro's timing or power is therefore an estimate. The table lists those in
 these notes.
 
-.. list-table:: Figures that rest on the typical macro views (route 07)
+.. list-table:: Figures that rest on the typical macro views (route 08 and sign-off 03)
    :header-rows: 1
    :widths: 36 26 38
 
@@ -548,15 +634,15 @@ these notes.
      - Value
      - Reason
    * - setup slack at SS of the worst path into an SRAM
-     - +8.0 ps (flow)
-     - The path ends at the address pin of a V-table SRAM, and the SRAM's
-       setup time comes from its typical view. It ties for the worst path of
-       the flow.
+     - +39.2 ps (route 08, flow)
+     - The path ends at an address pin of a V-table SRAM, and the SRAM's
+       setup time comes from its typical view. The worst path of the flow,
+       from ``rep_ready``, has +34.4 ps.
    * - power on the workload run at TT
-     - 204.6 mW (sign-off)
-     - The macros' power.
+     - 207.6 mW (sign-off 03)
+     - The macros' power, 181.8 mW of the total.
    * - static IR drop
-     - 2.56% on VDD, 2.35% on VSS (sign-off)
+     - 2.58% on VDD, 2.36% on VSS (sign-off 03)
      - The same power.
 
 The kit ships no simulation model that matches the 64x28 SRAM or the 64x64
@@ -566,9 +652,13 @@ ports from ``rtl/models`` instead.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database, in ``build/flow``.
+``make views`` builds the hand-off set from the routed database into
+``build/views``, under the names of the table. It writes ``MANIFEST`` last,
+with the name, size and sha256 of each file, and only once the check of the
+abstract and the checks of both SDC files have passed. The first line of the
+manifest names the commit that built the set.
 
-.. list-table::
+.. list-table:: Hand-off set (route 08, ``make views`` at ``bf2eafd``)
    :header-rows: 1
    :widths: 12 30 58
 
@@ -576,48 +666,76 @@ The Makefile builds these views from the routed database, in ``build/flow``.
      - File
      - Content
    * - GDS
-     - ``rqe_top.final.gds``
-     - The block's layout with the cells and macros merged in.
-   * - LEF
-     - ``views/rqe_top.lef``
-     - The abstract, with pins, obstructions and the reserved M7 tracks left
-       open.
-   * - Liberty
-     - ``views/rqe_top.SS.lib``, ``.TT.lib``, ``.FF.lib``
-     - Timing model of the routed block in functional mode, one per corner.
+     - ``rqe_top.gds``
+     - The block's layout with the cells, fillers and macros merged in.
+   * - DEF
+     - ``rqe_top.def``
+     - The final placement and routing.
    * - netlist
-     - ``rqe_top.final.v``
+     - ``rqe_top.v``
      - The routed Verilog netlist, with the scan chains stitched.
-   * - chain list
-     - ``scan_chains.txt``
-     - Chain, position and polarity of every scan flop.
+   * - LEF
+     - ``rqe_top.lef``
+     - The abstract, with signal pins, supply pins on M8 and M9, and
+       obstructions on M1 to M7 with the reserved M7 tracks left open.
+   * - Liberty
+     - ``rqe_top.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - Timing model of the routed block in functional mode, one per corner.
    * - SPEF
      - ``rqe_top.SS.spef``, ``.TT.spef``, ``.FF.spef``
      - The routed parasitics. The three files are the same, because the kit has
        one set of extraction rules.
    * - SDC
-     - ``views/rqe_top.sdc``
-     - The functional constraints as the routed block sees them. The shift
-       constraints are ``constraints/rqe_top_shift.sdc``.
+     - ``rqe_top.func.sdc``, ``rqe_top.shift.sdc``
+     - The constraints of each mode for the routed block, as plain commands in
+       ps and fF. The port delays count from the register whose clock arrival
+       is nearest the mean, named by ``-reference_pin``.
+   * - chain list
+     - ``rqe_top.scan_chains.txt``
+     - Chain, position and polarity of every scan flop.
+   * - rule report
+     - ``rqe_top.rules.rpt``
+     - The counts of the customer rules on the final database, all zero, with
+       its checksum and commit.
+   * - manifest
+     - ``MANIFEST``
+     - Name, size and sha256 of every file above.
+
+Each SDC reads alone against the netlist and the kit's views without a
+warning, which ``make views`` checks.
 
 What the Liberty view leaves out
 --------------------------------
 
-The Liberty views are timing models extracted from the routed block at each
-corner with the functional constraints. They describe the block at its pins
-and leave out the following.
+The Liberty views are timing models of the routed block at each corner, written
+from the functional constraints without their input driver. They describe the
+block at its pins, with the following limits.
 
+* The clock insertion is carried as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on ``clk`` and ``reg_clk`` (see Clocks), without
+  our on-chip variation derate.
+* The setup and hold arcs of the inputs include our derates, 5% on cells and
+  wires and 10% on the SRAMs. The clock-to-output arcs carry no derate. The
+  chip should therefore derate the block instance's delays by 0.95 early and
+  1.05 late and leave its setup and hold checks as they are. This has not been
+  tried in a chip session.
+* Each output has an early and a late arc. The early one is marked by a
+  condition that is always true, and a reader that takes both as plain arcs
+  gets the right early and late figures.
+* ``rst_n`` and ``reg_rst_n`` come out as plain setup arcs to both clocks.
+  Our constraints time them as asynchronous inputs, within one ``clk`` period
+  (689.6 ps) of the pin and with no hold check, and the chip must constrain
+  them that way itself.
+* Functional mode only. ``scan_en`` and ``test_mode`` have no arcs, because
+  the functional constraints hold them at 0, and the scan ports carry
+  functional arcs only. The shift mode is in ``rqe_top.shift.sdc`` and our
+  sign-off, and has no model.
 * Paths inside the block. These appear only as a minimum period and a minimum
-  pulse width on each clock pin, and hold inside the block is not modeled at
-  all. Our own sign-off covers both.
-* The shift and capture modes. ``scan_en`` and ``test_mode`` have no arcs,
-  because the functional constraints hold them at 0, and the scan ports carry
-  functional arcs only.
-* Paths between ``clk`` and ``reg_clk``, which are all internal crossings. The
-  reset pins carry only the one-period bound of the functional constraints,
-  with no hold check.
+  pulse width on each clock pin, and hold inside the block is not modeled.
+  Paths between ``clk`` and ``reg_clk`` are all internal crossings. Our own
+  sign-off covers them.
 * Power. The views hold no leakage or internal power, and the chip takes our
-  figure from the last table of the macro section.
+  figure from the macro section.
 * Crosstalk. The arcs count coupling capacitance as grounded, without
   crosstalk delay or noise, and a chip wire on a reserved track is in none of
   our analyses.
@@ -626,10 +744,10 @@ and leave out the following.
 * The macros' own corners, as the macro section says.
 
 Our outputs were closed at the loads of the port-budget table. The arcs follow
-the load up to each output's limit in the views (46 to 184 fF), and the chip's
+the load up to each output's limit in the views (46 to 369 fF), and the chip's
 analysis sees what a heavier load costs.
 
-.. list-table:: Internal limits in the Liberty views, in ps (route 07)
+.. list-table:: Internal limits in the Liberty views, in ps (route 08, views at ``bf2eafd``)
    :header-rows: 1
 
    * - Clock pin
@@ -637,10 +755,10 @@ analysis sees what a heavier load costs.
      - TT
      - FF
    * - ``clk`` minimum period
-     - 683.8
-     - 573.7
-     - 557.6
+     - 650.4
+     - 541.5
+     - 530.2
    * - ``reg_clk`` minimum period
-     - 829.6
-     - 599.1
-     - 476.0
+     - 808.0
+     - 577.3
+     - 454.8
