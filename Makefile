@@ -36,7 +36,10 @@ test: model-test signoff-function synth place place-checks final route-checks eq
 check: test
 
 # Whole sign-off of the level from a clean checkout: every stage to GDS and the
-# hand-off views, the sign-off command, then the project's own checks
+# hand-off views, the sign-off command, then the project's own checks. A
+# release run adds SIGNOFF_ARGS=--release, under which nothing may be open.
+SIGNOFF_ARGS ?=
+
 signoff: layout
-	signoff run $(CONFIG) -j 4 --out build/signoff/rqe_top
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top
 	$(MAKE) route-checks own-checks
