@@ -7,7 +7,8 @@ Overflow counts the gcell edges left without a free track at global route, and
 the DRC count is the router's, except where a row names the deck. A run on
 another run's layout says "as route NN" for each figure that it did not
 measure again. The TNS, area and cell counts of runs D and G of clock 01 come
-from their kept final reports, and route 08 is recorded in clock 01.
+from their kept final reports. Routes 08 and 09 are recorded in clock 01 and
+route 09 also in its own record.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,30 @@ from their kept final reports, and route 08 is recorded in clock 01.
      - 0
      - 42,468
      - 117,034
+   * - ``signoff-03``
+     - whole sign-off on route 08, SIGNOFF PASS, set aside for the equivalence check
+     - +37.4 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - as route 08
+     - 0 (deck)
+     - as route 08
+     - as route 08
+   * - ``clock-01`` I
+     - routed, final database, at four threads, without clock gate copies
+     - +24.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 42,725
+     - 122,043
+   * - ``route-09``
+     - routed, GDS and views (the layout of commit ``7af4d1d``), the release layout
+     - +24.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 42,725
+     - 122,043
