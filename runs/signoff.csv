@@ -1,17 +1,17 @@
 name,figure,value
 rqe_top,bench_first_word_cycles,31
 rqe_top,bench_repair_gbps,258.8
-rqe_top,cell_area_um2,17474.5
+rqe_top,cell_area_um2,17731.9
 rqe_top,core_area_um2,60842.3
 rqe_top,die_area_um2,63126.2
 rqe_top,die_aspect,2
-rqe_top,excepted_endpoints,5244
+rqe_top,excepted_endpoints,5242
 rqe_top,exceptions,16
-rqe_top,hold_slack_ns,0.006677
+rqe_top,hold_slack_ns,0.007549
 rqe_top,max_delays_ns,10.6896
 rqe_top,period_ns,0.6896
-rqe_top,power_mw,207.638
-rqe_top,setup_slack_ns,0.037395
+rqe_top,power_mw,206.125
+rqe_top,setup_slack_ns,0.027709
 rqe_top,synth_cells,86701
-rqe_top,timed_endpoints,74150
-rqe_top,wire_length_um,1.34032e+06
+rqe_top,timed_endpoints,73606
+rqe_top,wire_length_um,1.34282e+06
