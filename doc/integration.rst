@@ -9,32 +9,36 @@ specification defines the ports, handshakes and registers. These notes cover
 what the chip has to provide and what it gets.
 
 The outline was fixed at RTL freeze and stays the same in every layout. The
-other figures come from route 08, the layout that the flow at commit
-``85e036e`` builds and the candidate for release, or from sign-off 03, the
-whole sign-off run on route 08. Each table names its run. The hand-off views of
-route 08 were built at commit ``bf2eafd``.
+other figures come from route 09, the layout that the flow at commit
+``7af4d1d`` builds and the candidate for release, or from sign-off 04, the
+whole sign-off run on route 09. Each table names its run. The hand-off views of
+route 09 were built by ``make views`` at commit ``f4c5d4e``, whose flow and
+scripts are those of ``7af4d1d``. The manifest's first line reads
+``f4c5d4e-dirty``, because the checkout then held changes that were not yet
+committed.
 
-Sign-off 03 passed every check of the sign-off command on route 08. Its DRC
+Sign-off 04 passed every check of the sign-off command on route 09. Its DRC
 read 130 of the die's 648 windows, as the command does by default, and its LVS
 traced the metal and vias to the cells' pins, because the kit has no LVS deck.
 
-.. list-table:: Worst slack (sign-off 03, extracted parasitics)
+.. list-table:: Worst slack (sign-off 04, extracted parasitics)
    :header-rows: 1
 
    * - Check
      - Slack
      - Worst path
    * - setup, SS, functional mode
-     - +37.4 ps
-     - ``rep_ready`` to a reorder buffer output register
+     - +27.7 ps
+     - inside the tuple generator, from a modulo remainder register to a
+       tuple entry register
    * - hold, FF, functional and shift mode
-     - +6.7 ps
+     - +7.5 ps
      - between two scan flops, on the scan input
 
 Outline and pins
 ================
 
-.. list-table:: Outline (fixed at RTL freeze, route 08)
+.. list-table:: Outline (fixed at RTL freeze, route 09)
    :header-rows: 1
    :widths: 24 76
 
@@ -51,7 +55,7 @@ Every signal pin touches the die edge. The pin shapes are 0.084 x 0.024 um
 on M4, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. Positions in the
 table are pin centres, and the north edge has no pins.
 
-.. list-table:: Pins (route 08, abstract LEF)
+.. list-table:: Pins (route 09, abstract LEF)
    :header-rows: 1
    :widths: 12 50 8 8 22
 
@@ -146,7 +150,7 @@ power straps and M1 to M6 our own wiring. A chip wire on a reserved track
 therefore crosses the block straight from the south edge to the north edge and
 changes layer only outside the outline.
 
-.. list-table:: Reserved tracks and the clock layer rule (route 08)
+.. list-table:: Reserved tracks and the clock layer rule (route 09)
    :header-rows: 1
    :widths: 60 40
 
@@ -160,7 +164,7 @@ changes layer only outside the outline.
    * - our wires on reserved tracks (rule check)
      - 0
    * - clock trunk nets (clock nets above the leaf buffers)
-     - 2,236
+     - 2,201
    * - trunk wires off M6 and M7 (rule check)
      - 0
    * - length of the other M7 tracks that reads free in the abstract
@@ -196,7 +200,7 @@ Below them, M5 and M6 straps and the M1 and M2 cell rails carry the supply into
 the rows. On M7 the grid has only the via stacks from M5 to M8, all off the
 reserved tracks.
 
-.. list-table:: Top straps (route 08, abstract LEF)
+.. list-table:: Top straps (route 09, abstract LEF)
    :header-rows: 1
    :widths: 8 12 8 38 14 20
 
@@ -251,7 +255,7 @@ takes the share in the table, and the chip's own drop must stay within what is
 left. With bumps elsewhere these figures no longer hold, and we then run the
 analysis again with the chip's bump map.
 
-.. list-table:: Static IR drop (sign-off 03 on route 08, at TT, 207.6 mW on the workload run)
+.. list-table:: Static IR drop (sign-off 04 on route 09, at TT, 206.1 mW on the workload run)
    :header-rows: 1
    :widths: 10 20 30 18 22
 
@@ -266,10 +270,10 @@ analysis again with the chip's bump map.
      - 86%
      - 0.42% (3.0 mV)
    * - VSS
-     - 2.36% (16.5 mV)
+     - 2.35% (16.5 mV)
      - register file ``u_rob.store[3]``, at (331.7, 160.8) um
-     - 79%
-     - 0.64% (4.5 mV)
+     - 78%
+     - 0.65% (4.5 mV)
 
 These figures are estimates, because the macros' power comes from their
 typical views and from the loads of the requirements (3.5 mW for each 256x128
@@ -282,19 +286,22 @@ Clocks
 ``clk`` runs at 1.45 GHz (689.6 ps) in functional mode and ``reg_clk`` at
 250 MHz, with no phase relation between them. In shift mode both run at
 100 MHz. The block's own trees carry each clock from its pin to every register
-and SRAM clock pin of its domain. In the main tree each clock gate has a copy in
-every band and stretch of the core where it drives registers, each SRAM clock
-pin hangs on a buffer of its own at the leaf level of the register tree, and
-tuning passes then delay the early branches. The design plan describes the tree
-in its section Clocking. The skew is about 30 ps at every corner, SRAM pins
-included.
+and SRAM clock pin of its domain. In the main tree the clock gates stay as
+synthesis wrote them, one for each enable, and each gate drives all of its
+registers wherever they are placed. Each SRAM clock pin hangs on a buffer of its
+own at the leaf level of the register tree. Tuning passes then delay the early
+branches to meet the latest one, which belongs to a bank's read gate whose
+registers straddle the bank row. The design plan describes the tree in its
+section Clocking. The skew is 35.2 ps at SS and about 30 ps at TT and FF, SRAM
+pins included, and the slew at the register clock pins is at most 36.5 ps at
+TT (sign-off 04).
 
 The table gives the insertion delay from each pin to the register clock pins,
 with extracted parasitics. Each register counts at the mean of its early and
 late arrival, with the constraints' input driver on the clock pin. The shift
 mode gives exactly the same figures, since the trees are the same.
 
-.. list-table:: Insertion delay in ps, functional and shift mode (route 08, clock reports; port registers from sign-off 03)
+.. list-table:: Insertion delay in ps, functional and shift mode (route 09, clock reports; port registers from sign-off 04)
    :header-rows: 1
    :widths: 11 8 10 10 10 10 18 23
 
@@ -308,52 +315,52 @@ mode gives exactly the same figures, since the trees are the same.
      - Port registers from the mean, at most
    * - ``clk``
      - SS
-     - 343.8
-     - 356.7
-     - 372.3
-     - 28.5 (30.3)
-     - -14.7 to +11.6
-     - 9.3
+     - 416.8
+     - 435.5
+     - 452.0
+     - 35.2 (35.2)
+     - -16.1 to +10.1
+     - 13.4
    * - ``clk``
      - TT
-     - 250.2
-     - 263.8
-     - 278.1
-     - 27.8 (29.6)
-     - -15.4 to +11.6
-     - 9.2
+     - 308.7
+     - 324.1
+     - 338.7
+     - 30.0 (30.0)
+     - -11.6 to +6.8
+     - 12.7
    * - ``clk``
      - FF
-     - 196.9
-     - 211.0
-     - 224.8
-     - 27.9 (30.3)
-     - -16.4 to +11.1
-     - 10.9
+     - 245.6
+     - 260.6
+     - 274.3
+     - 28.7 (28.7)
+     - -11.0 to +4.9
+     - 16.2
    * - ``reg_clk``
      - SS
-     - 146.9
-     - 151.3
-     - 157.1
-     - 10.2
+     - 149.1
+     - 151.6
+     - 152.6
+     - 3.5
      - none
-     - 4.3
+     - 2.2
    * - ``reg_clk``
      - TT
-     - 110.6
-     - 114.6
-     - 119.9
-     - 9.2
+     - 112.4
+     - 114.9
+     - 118.7
+     - 6.3
      - none
-     - 3.9
+     - 2.2
    * - ``reg_clk``
      - FF
-     - 89.9
-     - 93.6
-     - 98.0
-     - 8.2
+     - 91.5
+     - 94.0
+     - 99.1
+     - 7.6
      - none
-     - 3.8
+     - 2.2
 
 The port budgets count from the mean arrival of each clock at our registers,
 not from the clock pin. The Liberty views carry the insertion as a minimum and
@@ -363,11 +370,11 @@ pin. The chip's tree should treat our clock pin as a sink whose insertion
 delay is the midpoint of the two at the slew it delivers there, so that the
 registers of the precode block and the packetizer are clocked when ours are on
 average. For example, at SS the precode block's register should then be
-clocked about 330 ps after a sharp edge at our ``clk`` pin, and ``sym_data``
+clocked about 413 ps after a sharp edge at our ``clk`` pin, and ``sym_data``
 has 280 ps from that edge to reach our west pins. This use of the views has not
 been tried in a chip session.
 
-.. list-table:: Clock tree paths in the Liberty views, rising edge at 0 ps slew, in ps (route 08, views at ``bf2eafd``)
+.. list-table:: Clock tree paths in the Liberty views, rising edge at 0 ps slew, in ps (route 09, views at ``f4c5d4e``)
    :header-rows: 1
 
    * - Corner
@@ -378,32 +385,32 @@ been tried in a chip session.
      - ``reg_clk`` maximum
      - ``reg_clk`` midpoint
    * - SS
-     - 306.3
-     - 353.2
-     - 329.8
-     - 131.5
-     - 147.8
-     - 139.6
+     - 385.6
+     - 440.4
+     - 413.0
+     - 129.5
+     - 139.7
+     - 134.6
    * - TT
-     - 226.0
-     - 266.1
-     - 246.1
-     - 100.1
-     - 112.8
-     - 106.4
+     - 289.6
+     - 329.7
+     - 309.6
+     - 99.1
+     - 108.7
+     - 103.9
    * - FF
-     - 180.0
-     - 216.5
-     - 198.2
-     - 82.1
-     - 92.8
-     - 87.4
+     - 232.0
+     - 268.6
+     - 250.3
+     - 81.9
+     - 92.2
+     - 87.0
 
 The two tables measure differently. The clock reports read the constraints
 with their input driver on the clock pin and take each register at the mean of
 its early and late arrival, while the views give the earliest and the latest
-arrival from the pin itself. At SS the midpoint of the views is 329.8 ps and
-the mean of the reports 356.7 ps. The chip should use the views.
+arrival from the pin itself. At SS the midpoint of the views is 413.0 ps and
+the mean of the reports 435.5 ps. The chip should use the views.
 
 Port budgets
 ============
@@ -551,7 +558,7 @@ Every flop is on one of 16 scan chains, from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
 ``reg_clk`` flops, so no chain crosses clocks.
 
-.. list-table:: Scan chains (route 08, chain list of the hand-off set)
+.. list-table:: Scan chains (route 09, chain list of the hand-off set)
    :header-rows: 1
 
    * - Chains
@@ -590,7 +597,7 @@ Macros
 The block contains 25 SRAM macros of the kit. All their pins are internal, and
 their clocks come from our tree.
 
-.. list-table:: Macros (route 08, macro placement report)
+.. list-table:: Macros (route 09, macro placement report)
    :header-rows: 1
    :widths: 20 8 24 14 34
 
@@ -626,7 +633,7 @@ every corner with a 10% derate on its delays. Every figure that rests on a
 macro's timing or power is therefore an estimate. The table lists those in
 these notes.
 
-.. list-table:: Figures that rest on the typical macro views (route 08 and sign-off 03)
+.. list-table:: Figures that rest on the typical macro views (route 09 and sign-off 04)
    :header-rows: 1
    :widths: 36 26 38
 
@@ -634,15 +641,15 @@ these notes.
      - Value
      - Reason
    * - setup slack at SS of the worst path into an SRAM
-     - +39.2 ps (route 08, flow)
+     - +25.4 ps (route 09, flow)
      - The path ends at an address pin of a V-table SRAM, and the SRAM's
        setup time comes from its typical view. The worst path of the flow,
-       from ``rep_ready``, has +34.4 ps.
+       inside the tuple generator, has +24.4 ps.
    * - power on the workload run at TT
-     - 207.6 mW (sign-off 03)
+     - 206.1 mW (sign-off 04)
      - The macros' power, 181.8 mW of the total.
    * - static IR drop
-     - 2.58% on VDD, 2.36% on VSS (sign-off 03)
+     - 2.58% on VDD, 2.35% on VSS (sign-off 04)
      - The same power.
 
 The kit ships no simulation model that matches the 64x28 SRAM or the 64x64
@@ -658,7 +665,7 @@ with the name, size and sha256 of each file, and only once the check of the
 abstract and the checks of both SDC files have passed. The first line of the
 manifest names the commit that built the set.
 
-.. list-table:: Hand-off set (route 08, ``make views`` at ``bf2eafd``)
+.. list-table:: Hand-off set (route 09, ``make views`` at ``f4c5d4e``)
    :header-rows: 1
    :widths: 12 30 58
 
@@ -747,7 +754,7 @@ Our outputs were closed at the loads of the port-budget table. The arcs follow
 the load up to each output's limit in the views (46 to 369 fF), and the chip's
 analysis sees what a heavier load costs.
 
-.. list-table:: Internal limits in the Liberty views, in ps (route 08, views at ``bf2eafd``)
+.. list-table:: Internal limits in the Liberty views, in ps (route 09, views at ``f4c5d4e``)
    :header-rows: 1
 
    * - Clock pin
@@ -755,10 +762,10 @@ analysis sees what a heavier load costs.
      - TT
      - FF
    * - ``clk`` minimum period
-     - 650.4
-     - 541.5
-     - 530.2
+     - 665.2
+     - 541.9
+     - 510.3
    * - ``reg_clk`` minimum period
-     - 808.0
-     - 577.3
-     - 454.8
+     - 804.7
+     - 578.2
+     - 455.6
