@@ -11,11 +11,9 @@ what the chip has to provide and what it gets.
 The outline was fixed at RTL freeze and stays the same in every layout. The
 other figures come from route 09, the layout that the flow at commit
 ``7af4d1d`` builds and the candidate for release, or from sign-off 04, the
-whole sign-off run on route 09. Each table names its run. The hand-off views of
-route 09 were built by ``make views`` at commit ``f4c5d4e``, whose flow and
-scripts are those of ``7af4d1d``. The manifest's first line reads
-``f4c5d4e-dirty``, because the checkout then held changes that were not yet
-committed.
+whole sign-off run on route 09. Each table names its run. The hand-off set of
+release 1.0 comes from ``make signoff`` on a clean checkout of commit
+``125944e``, whose flow and scripts are those of ``7af4d1d`` (release 01).
 
 Sign-off 04 passed every check of the sign-off command on route 09. Its DRC
 read 130 of the die's 648 windows, as the command does by default, and its LVS
