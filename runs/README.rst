@@ -247,3 +247,21 @@ route 09 also in its own record.
      - 0
      - 42,725
      - 122,043
+   * - ``signoff-04``
+     - whole sign-off with the record on route 09, SIGNOFF PASS
+     - +27.7 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - as route 09
+     - 0 (deck)
+     - as route 09
+     - as route 09
+   * - ``release-01``
+     - make signoff with the release bars on a clean checkout of ``125944e``, SIGNOFF PASS
+     - +27.7 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - as route 09
+     - 0 (deck)
+     - as route 09
+     - as route 09

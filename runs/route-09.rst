@@ -25,6 +25,9 @@ chains shifts, the control outputs are known after reset, and the bench
 figures on the final netlist are 258.8 Gb/s and 31 cycles. Our equivalence
 check proved the final netlist equal to the RTL.
 
+Sign-off 04 read this layout at +27.7 ps of setup at SS and +7.5 ps of hold
+at FF, 3.3 ps over and 0.1 ps under the flow's last figures.
+
 Setup by group
 --------------
 
