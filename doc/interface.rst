@@ -370,7 +370,9 @@ their contents survive both resets but are unknown after power-up.
      - requests accepted that have not yet left the head of the queue
    * - [20:16]
      - reorder buffer occupancy, 0 to 16
-   * - [31:21]
+   * - [21]
+     - order error, from release 1.1 (0 in release 1.0)
+   * - [31:22]
      - 0
 
 STATUS and COUNT are sampled at one ``clk`` edge while the access crosses. A
@@ -413,6 +415,40 @@ The commit, the load and the requests may overlap in any order, because the
 requests wait for the other two. The V tables are written once, before the
 first request.
 
+Order error
+-----------
+
+This section is new in release 1.1. Release 1.0 reads 0 in STATUS bit 21 and
+behaves as described here in every other way.
+
+Ending blocks out of load order stays a host error, and the block may still
+hang until ``rst_n``. Release 1.1 only records it, in STATUS bit 21, so that
+the host can tell why the encoder stopped.
+
+The bit is set at the ``clk`` edge where a last or release request of buffer b
+leaves the head of the queue, if at that edge the other buffer is loaded, is
+not ended, and is the buffer that the next block loads into (STATUS bit 8).
+That buffer then holds the block loaded before b's, whether it is committed or
+not. Nothing else sets the bit. Ending a block while the other buffer is free
+or still loading is in load order, because a loading buffer holds the newer
+block.
+
+The bit is set at the same edge as buffer b's ended bit (STATUS bit 3 or 7),
+and STATUS is sampled at one edge, so a read sees either both or neither. The
+first read that must show bit 21 is the first one that shows buffer b ended or
+free, among the reads made after the offending request was accepted and buffer
+b was seen loaded. For example, block A loads into buffer 0 and block B into
+buffer 1, and the host then sends B's last request before any request of A.
+The request leaves the head once B is committed, buffer 1 shows ended in the
+next STATUS read, and bit 21 shows with it. Buffer 1 is freed once B's symbols
+are read, and the next block waits for buffer 0, which A holds until it is
+ended.
+
+Once set, the bit stays set through every later read and through
+``reg_rst_n``. Only ``rst_n`` clears it, also when it falls in the middle of a
+block, and the first STATUS read that succeeds after ``rst_n`` rises shows it
+at 0.
+
 Where requests meet
 ===================
 
@@ -448,7 +484,10 @@ Where requests meet
        requests are all kept, in order, and ``req_ready`` may fall for a cycle
        as the request link section says.
    * - Blocks ended out of load order
-     - Not allowed, and not detected. The block may hang until ``rst_n``.
+     - Not allowed. The block may hang until ``rst_n``. Release 1.0 does not
+       detect it. Release 1.1 sets STATUS bit 21 at the edge where the
+       offending last or release request leaves the head of the queue, as the
+       section on the order error gives, and changes nothing else.
    * - A register access that needs ``clk`` during ``rst_n``
      - Ends at once with ``reg_err``. ID and the staged registers are served
        normally.
