@@ -43,3 +43,33 @@ SIGNOFF_ARGS ?=
 signoff: layout
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top
 	$(MAKE) route-checks own-checks
+
+# Release 1.1 ECO
+# The frozen RTL and bench stay as they are. The ECO's sources are a copy of
+# them with the patches of eco/ applied, and a copied file keeps its time
+# while its content stays the same, so later stages follow content alone.
+ECO_DIR := build/eco
+ECO_CONFIG := signoff/rqe_top_eco1.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(ECO_DIR)/src/sources.md5
+
+$(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst tb/models/*.sv)
+	rm -rf $(ECO_DIR)/patched && mkdir -p $(ECO_DIR)/patched $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/patched/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_DIR)/patched -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	cd $(ECO_DIR)/patched && for file in $$(find rtl tb -type f); do \
+		cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
+	done
+	cd $(ECO_DIR)/patched && find rtl tb -type f | sort | xargs md5sum > ../sources.new
+	cmp -s $(ECO_DIR)/sources.new $@ || mv $(ECO_DIR)/sources.new $@
+	rm -rf $(ECO_DIR)/patched $(ECO_DIR)/sources.new
+
+.PHONY: eco-sources eco-function
+
+eco-sources: $(ECO_SOURCES)
+
+# Function checks of the sign-off command on the patched design
+eco-function: $(ECO_SOURCES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function-eco1
