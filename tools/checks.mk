@@ -7,6 +7,7 @@ CHECKS_PLACED_LAYOUT ?= $(FLOW_DIR)/8_placed.odb
 CHECKS_FINAL_LAYOUT ?= $(FLOW_DIR)/rqe_top.final.def
 CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECKS_TIMEOUT ?= 600
+CHECKS_TB ?= tb/rqe_ref_pkg.sv tb/rqe_tb.sv
 
 # One run of the checks: a layout, its netlist and a folder of results.
 # The layout and the synthesized netlist are taken as they are, so that a
@@ -76,7 +77,7 @@ check-vt-mix:
 	@$(call check_run,vt_mix,env CHECK_LAYOUT=$(CHECKS_LAYOUT) $(CHECKS_LAYPNR) scripts/vt_mix.tcl,$(CHECKS_RUN)/vt_mix.log,)
 
 # Throughput and latency runs of the top-level bench
-checks_bench = $(CHECKS_POPPY) --top rqe_tb --seed 1 tb/rqe_ref_pkg.sv tb/rqe_tb.sv $(1) $(CHECKS_MODELS) \
+checks_bench = $(CHECKS_POPPY) --top rqe_tb --seed 1 $(CHECKS_TB) $(1) $(CHECKS_MODELS) \
 	+test=$(2) +seed=1 +period_ns=0.6896
 
 check-figures-synth: $(CHECKS_MODELS)

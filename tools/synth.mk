@@ -25,3 +25,18 @@ $(SYNTH_DIR)/slots-%/rqe_top.synth.v: $(SYNTH_INPUTS)
 
 synth-sizing: $(foreach slots,$(SIZING_SLOTS),$(SYNTH_DIR)/slots-$(slots)/rqe_top.synth.v)
 	grep -H "^cells\|^area\|^worst slack" $(foreach slots,$(SIZING_SLOTS),$(SYNTH_DIR)/slots-$(slots)/results.txt)
+
+# Release 1.1 ECO: the patched RTL of build/eco/src, as eco/design.json lists it
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_DIR)/rqe_top.synth.v
+
+$(ECO_SYNTH_DIR)/rqe_top.synth.v: $(ECO_SOURCES) eco/design.json constraints/rqe_top_func.sdc tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	gatesyn --run-record $(ECO_SYNTH_DIR)/run.json \
+		tools/synth.tcl $(NUM_SLOTS) $(ECO_SYNTH_DIR) eco/design.json > $(ECO_SYNTH_DIR)/synth.log 2>&1
+	grep -h "FLOW-04[02]\|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/vt_mix.txt

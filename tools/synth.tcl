@@ -1,8 +1,11 @@
-# gatesyn script for rqe_top: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR
+# gatesyn script for rqe_top: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR [DESIGN_JSON]
 
-lassign $argv num_slots out
+lassign $argv num_slots out design_json
 if {$num_slots eq "" || $out eq ""} {
-    error "usage: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR"
+    error "usage: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR \[DESIGN_JSON\]"
+}
+if {$design_json eq ""} {
+    set design_json design.json
 }
 file mkdir $out
 set_thread_count 4
@@ -50,8 +53,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Sources in the order design.json gives them
-set design [open design.json]
+# Sources in the order the design description gives them
+set design [open $design_json]
 regexp {"files":\s*\[([^\]]*)\]} [read $design] -> files
 close $design
 read_rtl -top rqe_top -parameter NUM_SLOTS=$num_slots [regexp -all -inline {[^\s",]+} $files]
