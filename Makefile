@@ -6,8 +6,15 @@ SHELL := /bin/bash
 CONFIG := signoff/rqe_top.toml
 PYTHON ?= python3
 
-# Tool-specific stages
-include $(sort $(wildcard tools/*.mk tools/*/*.mk))
+# Release 1.1 ECO, on the routed database of release 1.0
+ECO_DIR := build/eco
+ECO_CONFIG := signoff/rqe_top_eco1.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(ECO_DIR)/src/sources.md5
+ECO_BENCH_TB := $(ECO_DIR)/src/tb/rqe_ref_pkg.sv $(ECO_DIR)/src/tb/rqe_tb.sv
+
+# Tool-specific stages. The ECO's come last, since they build on the others.
+include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk tools/*/*.mk))) tools/eco.mk
 
 .PHONY: all test check model-test signoff-function signoff-early-synth equivalence-final signoff
 
@@ -48,12 +55,11 @@ signoff: layout
 # The frozen RTL and bench stay as they are. The ECO's sources are a copy of
 # them with the patches of eco/ applied, and a copied file keeps its time
 # while its content stays the same, so later stages follow content alone.
-ECO_DIR := build/eco
-ECO_CONFIG := signoff/rqe_top_eco1.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(ECO_DIR)/src/sources.md5
 
-$(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst tb/models/*.sv)
+$(ECO_SOURCES): $(ECO_DIR)/src/copied
+	@test -f $@
+
+$(ECO_DIR)/src/copied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst tb/models/*.sv)
 	rm -rf $(ECO_DIR)/patched && mkdir -p $(ECO_DIR)/patched $(ECO_DIR)/src
 	cp -r rtl tb $(ECO_DIR)/patched/
 	for patch in $(ECO_PATCHES); do \
@@ -63,8 +69,9 @@ $(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.
 		cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
 	done
 	cd $(ECO_DIR)/patched && find rtl tb -type f | sort | xargs md5sum > ../sources.new
-	cmp -s $(ECO_DIR)/sources.new $@ || mv $(ECO_DIR)/sources.new $@
+	cmp -s $(ECO_DIR)/sources.new $(ECO_SOURCES) || mv $(ECO_DIR)/sources.new $(ECO_SOURCES)
 	rm -rf $(ECO_DIR)/patched $(ECO_DIR)/sources.new
+	touch $@
 
 .PHONY: eco-sources eco-function
 

@@ -1,3 +1,6 @@
+# Release 1.1: the order error flag, as an ECO on the routed database of
+# release 1.0. Everything but the design, the files, the frozen table and the
+# ECO's own goals is as in the release 1.0 configuration.
 include = "signoff/rqe_top.limits.toml"
 design = "eco/design.json"
 
@@ -133,3 +136,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; scan_out is tied low in the RTL"
+
+# Frozen against release 1.0
+[frozen]
+start = "build/flow/rqe_top.final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["_143344_"]
+reason = """release 1.1 is an ECO on the routed database of release 1.0. _143344_ formed STATUS bit 21 \
+of the register read data, which release 1.0 reads as 0, and is replaced by the read of the order error."""
+
+# The ECO's own bounds, derived in the run record from what the change needs:
+# one register and its set logic, one bit of the STATUS read, and the nets
+# they join
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
