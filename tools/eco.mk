@@ -59,9 +59,12 @@ eco-changes: $(ECO_FLOW_DIR)/changes.tcl
 eco-edit: $(ECO_FLOW_DIR)/eco_1_edit.odb
 eco-route: $(ECO_FLOW_DIR)/13_eco.odb
 
+# make views builds the ECO's hand-off set too, into build/eco/views
+views: eco-views
+
 endif
 
-.PHONY: eco-final eco-gds eco-layout eco-equivalence eco-route-checks eco-own-checks
+.PHONY: eco-views eco-final eco-gds eco-layout eco-equivalence eco-route-slack eco-route-checks eco-own-checks
 
 # Fill, netlist, parasitics and the final report, by the flow's finish stage
 eco-final: $(ECO_FLOW_DIR)/13_eco.odb
@@ -70,14 +73,23 @@ eco-final: $(ECO_FLOW_DIR)/13_eco.odb
 eco-gds: eco-final
 	$(ECO_MAKE) gds
 
+eco-views: eco-final
+	$(ECO_MAKE) views
+
 eco-layout: eco-final
 	$(ECO_MAKE) gds views
 
-# The ECO's netlist against the patched RTL. The hints come from the release
-# synthesis, whose structure the routed netlist keeps.
+# The ECO's netlist against the patched RTL, with the stages of the patched
+# RTL's synthesis as hints. With the release synthesis's stages, eqcheck had
+# not decided after five minutes; with these it proved the netlist in 17 s.
 eco-equivalence: eco-final
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_FLOW_DIR)/rqe_top.final.v \
-		SYNTH_RTL="$(ECO_SYNTH_RTL)" EQ_LIBERTY=$(ECO_SYNTH_DIR)/liberty.txt EQ_DIR=$(realpath build)/eqcheck-eco1
+		SYNTH_RTL="$(ECO_SYNTH_RTL)" EQ_LIBERTY=$(ECO_SYNTH_DIR)/liberty.txt EQ_HINTS=$(ECO_SYNTH_DIR)/stages \
+		EQ_DIR=$(realpath build)/eqcheck-eco1
+
+# Router violations and slack of the flow's final report, for CI
+eco-route-slack: eco-final
+	$(ECO_MAKE) route-drc route-slack
 
 eco-route-checks: eco-final
 	$(ECO_MAKE) route-checks
