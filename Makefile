@@ -38,7 +38,8 @@ equivalence-final: $(FLOW_DIR)/rqe_top.final.v
 
 # What CI runs on every landing: the function checks, then the flow at full
 # size through detailed routing with its checks, then equivalence
-test: model-test signoff-function synth place place-checks final route-checks equivalence-final
+test: model-test signoff-function synth place place-checks final route-checks equivalence-final \
+	eco-function eco-route eco-route-slack eco-equivalence
 
 check: test
 
@@ -47,9 +48,15 @@ check: test
 # release run adds SIGNOFF_ARGS=--release, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-signoff: layout
-	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top
-	$(MAKE) route-checks own-checks
+# Both releases are signed off in turn, each followed by the own checks of
+# its layout, and every step runs even when an earlier one fails.
+signoff: layout eco-layout
+	status=0; \
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top || status=1; \
+	$(MAKE) route-checks own-checks || status=1; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_eco1 || status=1; \
+	$(MAKE) eco-route-checks eco-own-checks || status=1; \
+	exit $$status
 
 # Release 1.1 ECO
 # The frozen RTL and bench stay as they are. The ECO's sources are a copy of
