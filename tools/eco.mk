@@ -96,3 +96,17 @@ eco-route-checks: eco-final
 
 eco-own-checks: eco-final
 	$(ECO_MAKE) own-checks
+
+# The new cells and their nets over the placement, from the ECO's final DEF
+$(ECO_FLOW_DIR)/pictures/eco-cells.png: $(ECO_FLOW_DIR)/rqe_top.final.def eco/picture.tcl
+	@mkdir -p $(dir $@) && mkdir -p -m 700 /tmp/xdg-$$(id -u)
+	$(ECO_ENV) FLOW_PICTURE=$(abspath $@) XDG_RUNTIME_DIR=/tmp/xdg-$$(id -u) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads $(FLOW_THREADS) -exit eco/picture.tcl \
+		> $(ECO_FLOW_DIR)/eco_picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$@ -rd target=$(ECO_FLOW_DIR)/pictures/eco-cells-small.png \
+		-rd width=640 -r flow/shrink_picture.py
+
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_FLOW_DIR)/pictures/eco-cells.png
+	$(ECO_MAKE) route-pictures
