@@ -176,3 +176,51 @@ A second review of the buffer protocol found three more cases.
      - Restart rule. After ``rst_n`` the next word is word 0 of symbol 0 of a
        new block, into buffer 0.
      - bench run ``reset_main``
+
+Release 1.1 adds the order error, STATUS bit 21, as an ECO. A review of the
+rule, the specification's wording and the RTL patch, with directed and random
+simulations of the patched RTL, found no fault in the RTL and four in the
+text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - T1
+     - A release for buffer 0 that is meant for the next block waits at the
+       head while the earlier block drains. Reads that show buffer 0 ended and
+       then free come before the release has left the head, yet the first
+       wording of the rule asked them to show bit 21.
+     - wording
+     - The first read that must show the bit counts from the acceptance of
+       both the request and the last word of the block that it ends.
+     - bench run ``order``, a release sent for the next block
+   * - T2
+     - A release with nothing outstanding keeps the ended bit up for one
+       cycle, so later reads show bit 21 without it, against the wording
+       "a read sees either both or neither".
+     - wording
+     - The text says that no read shows b ended without bit 21 and no read
+       shows bit 21 first, and that the ended bit clears at the free.
+     - bench run ``order``
+   * - T3
+     - The example said the next read shows buffer 1 ended, but the read often
+       comes after the free.
+     - wording
+     - The example says ended or already free.
+     - bench run ``order``
+   * - T4
+     - A crossing read acknowledged within two ``reg_clk`` edges after
+       ``rst_n`` falls ends normally, with values sampled before the reset,
+       where the text said every such access ends with ``reg_err``. The same
+       holds for COUNT and in release 1.0.
+     - minor
+     - The text now allows it, and bit 21 is promised at 0 only in a read
+       that starts once ``rst_n`` has been high for four ``reg_clk`` cycles.
+     - bench run ``order`` (reads after ``rst_n``); the sweep of the fall
+       across a read was run in the review only

@@ -434,20 +434,27 @@ or still loading is in load order, because a loading buffer holds the newer
 block.
 
 The bit is set at the same edge as buffer b's ended bit (STATUS bit 3 or 7),
-and STATUS is sampled at one edge, so a read sees either both or neither. The
-first read that must show bit 21 is the first one that shows buffer b ended or
-free, among the reads made after the offending request was accepted and buffer
-b was seen loaded. For example, block A loads into buffer 0 and block B into
-buffer 1, and the host then sends B's last request before any request of A.
-The request leaves the head once B is committed, buffer 1 shows ended in the
-next STATUS read, and bit 21 shows with it. Buffer 1 is freed once B's symbols
+and STATUS is sampled at one edge. A read that shows b ended by the offending
+request therefore shows bit 21 too, and no read shows bit 21 before that ended
+bit. The ended bit clears again when the buffer is freed, which can be the
+next cycle for a release, while bit 21 stays. The first read that must show
+bit 21 is the first one that shows buffer b ended or free, among the reads
+made after both the offending request and the last word of the block that it
+ends were accepted. A request that names buffer b while an earlier block still
+holds it waits for the next block there, and is judged when it leaves the
+head.
+
+For example, block A loads into buffer 0 and block B into buffer 1, and the
+host then sends B's last request before any request of A. The request leaves
+the head once B is committed, the next STATUS read shows buffer 1 ended or
+already free, and bit 21 shows with it. Buffer 1 is freed once B's symbols
 are read, and the next block waits for buffer 0, which A holds until it is
 ended.
 
 Once set, the bit stays set through every later read and through
 ``reg_rst_n``. Only ``rst_n`` clears it, also when it falls in the middle of a
-block, and the first STATUS read that succeeds after ``rst_n`` rises shows it
-at 0.
+block. A STATUS read that starts once ``rst_n`` has been high for four
+``reg_clk`` cycles shows it at 0.
 
 Where requests meet
 ===================
@@ -492,7 +499,9 @@ Where requests meet
      - Ends at once with ``reg_err``. ID and the staged registers are served
        normally.
    * - ``rst_n`` while such an access is crossing
-     - The access ends with ``reg_err``. A V-table write may or may not have
+     - An access acknowledged by the second ``reg_clk`` edge after ``rst_n``
+       falls may still end normally, with values sampled before the reset.
+       Any later one ends with ``reg_err``. A V-table write may or may not have
        been done. A commit has no effect, because ``rst_n`` clears the
        committed sets.
    * - ``reg_rst_n`` during an access

@@ -174,9 +174,15 @@ first request at the head while A is still draining. Buffer 0 is still loaded
 and committed, but it is ended, so C's request waits for A to finish and for C
 itself to load and commit.
 
-Blocks must be ended in the order they were loaded. The design does not detect
-a violation, and the result can be a hang until ``rst_n``. The testbench
-asserts the rule on its requester.
+Blocks must be ended in the order they were loaded, and the result of a
+violation can be a hang until ``rst_n``. The testbench asserts the rule on its
+requester. Release 1.0 does not detect a violation. Release 1.1 records it in
+an order error flag beside the buffer states, read as STATUS bit 21. The flag
+is set at the edge where a last or release request of buffer ``k`` leaves the
+head while the other buffer is loaded, not ended and due for the next load,
+which means it holds the older block. Only ``rst_n`` clears it, and nothing
+else in the design changes. The interface specification gives the rule in
+full, in its section on the order error.
 
 Configuration sets
 ------------------
