@@ -222,3 +222,58 @@ class Encoder:
         if not 0 <= esi < (1 << 24):
             raise ValueError("ESI is 24 bits")
         return encode(self.neighbors(esi), self.symbols)
+
+
+# Buffer order (release 1.1)
+
+FREE = 0
+LOADING = 1
+LOADED = 2
+
+
+class BufferOrder:
+    """The two buffers as STATUS shows them, and the order error of bit 21."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.state = [FREE, FREE]
+        self.ended = [False, False]
+        self.next_buffer = 0
+        self.order_error = False
+
+    def begin_load(self):
+        buffer = self.next_buffer
+        if self.state[buffer] == LOADED:
+            raise ValueError(f"buffer {buffer} still holds a block")
+        self.state[buffer] = LOADING
+        return buffer
+
+    def finish_load(self):
+        buffer = self.begin_load()
+        self.state[buffer] = LOADED
+        self.next_buffer = 1 - buffer
+        return buffer
+
+    def end(self, buffer):
+        """The block's last or release request leaves the head of the queue."""
+        if self.state[buffer] != LOADED or self.ended[buffer]:
+            raise ValueError(f"buffer {buffer} holds no block to end")
+
+        # The other buffer holds the older block when it is loaded and the next load goes there
+        other = 1 - buffer
+        if self.state[other] == LOADED and not self.ended[other] and self.next_buffer == other:
+            self.order_error = True
+        self.ended[buffer] = True
+
+    def free(self, buffer):
+        if not self.ended[buffer]:
+            raise ValueError(f"buffer {buffer} is not ended")
+        self.state[buffer] = FREE
+        self.ended[buffer] = False
+
+    def status(self):
+        """STATUS bits 0 to 8 without the committed flags, and bit 21."""
+        return (self.state[0] | self.ended[0] << 3 | self.state[1] << 4 | self.ended[1] << 7
+                | self.next_buffer << 8 | self.order_error << 21)

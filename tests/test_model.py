@@ -1,6 +1,7 @@
 """Tests of the reference model and of the generated test cases."""
 
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -437,3 +438,139 @@ def test_block_case(name):
         assert (head >> 32) & 0x1FFFFFF == model.isi(esi, cfg)
         assert (head >> 64) & 0xFF == len(encoder.neighbors(esi))
         assert records[5 * r + 1:5 * r + 5] == encoder.repair(esi)
+
+
+# Buffer order
+
+def test_order_error_example():
+    # A loads into buffer 0 and B into buffer 1, and B is ended before any request of A
+    buffers = model.BufferOrder()
+    assert buffers.finish_load() == 0
+    assert buffers.finish_load() == 1
+    assert buffers.status() == 0x022
+    buffers.end(1)
+    assert buffers.status() == 0x2000A2
+    buffers.free(1)
+    assert buffers.status() == 0x200002
+
+    # The next block waits for buffer 0, which A holds until it is ended
+    with pytest.raises(ValueError):
+        buffers.begin_load()
+    buffers.end(0)
+    buffers.free(0)
+    assert buffers.finish_load() == 0
+    assert buffers.order_error
+
+
+def test_in_order_with_both_loaded():
+    buffers = model.BufferOrder()
+    buffers.finish_load()
+    buffers.finish_load()
+    buffers.end(0)
+    buffers.free(0)
+    buffers.end(1)
+    buffers.free(1)
+    assert buffers.status() == 0x000
+
+
+def test_in_order_while_other_loads():
+    buffers = model.BufferOrder()
+    buffers.finish_load()
+    assert buffers.begin_load() == 1
+    buffers.end(0)
+    assert buffers.status() == 0x11A
+
+
+def test_in_order_with_other_free():
+    buffers = model.BufferOrder()
+    buffers.finish_load()
+    buffers.end(0)
+    buffers.free(0)
+    buffers.finish_load()
+    buffers.end(1)
+    assert not buffers.order_error
+
+
+def test_in_order_while_older_ended_not_freed():
+    # A's symbols still read buffer 0 when B is ended
+    buffers = model.BufferOrder()
+    buffers.finish_load()
+    buffers.finish_load()
+    buffers.end(0)
+    buffers.end(1)
+    assert buffers.status() == 0x0AA
+
+
+def test_out_of_order_in_buffer_0():
+    buffers = model.BufferOrder()
+    buffers.finish_load()
+    buffers.finish_load()
+    buffers.end(0)
+    buffers.free(0)
+    assert buffers.finish_load() == 0
+    assert buffers.next_buffer == 1
+    buffers.end(0)
+    assert buffers.order_error
+
+
+def test_order_error_kept_until_reset():
+    buffers = model.BufferOrder()
+    buffers.finish_load()
+    buffers.finish_load()
+    buffers.end(1)
+    buffers.end(0)
+    buffers.free(0)
+    buffers.free(1)
+    buffers.finish_load()
+    assert buffers.order_error
+    buffers.reset()
+    assert buffers.status() == 0x000
+    assert buffers.finish_load() == 0
+
+
+def test_illegal_buffer_steps():
+    buffers = model.BufferOrder()
+    with pytest.raises(ValueError):
+        buffers.end(0)
+    buffers.finish_load()
+    with pytest.raises(ValueError):
+        buffers.free(0)
+    buffers.end(0)
+    with pytest.raises(ValueError):
+        buffers.end(0)
+
+
+def test_order_error_against_load_order():
+    # The flag must match "a block was ended while an older loaded block was not"
+    rng = random.Random(6330)
+    for _ in range(2000):
+        buffers = model.BufferOrder()
+        loaded_at = [None, None]
+        count = 0
+        expected = False
+        for _ in range(30):
+            choices = []
+            if buffers.state[buffers.next_buffer] != model.LOADED:
+                choices.append("load")
+            for buffer in (0, 1):
+                if buffers.state[buffer] == model.LOADED and not buffers.ended[buffer]:
+                    choices.append(("end", buffer))
+                if buffers.ended[buffer]:
+                    choices.append(("free", buffer))
+            choice = rng.choice(choices)
+            if choice == "load":
+                if rng.random() < 0.3:
+                    buffers.begin_load()
+                else:
+                    loaded_at[buffers.finish_load()] = count
+                    count += 1
+            elif choice[0] == "end":
+                buffer = choice[1]
+                other = 1 - buffer
+                if (buffers.state[other] == model.LOADED and not buffers.ended[other]
+                        and loaded_at[other] < loaded_at[buffer]):
+                    expected = True
+                buffers.end(buffer)
+            else:
+                buffers.free(choice[1])
+            assert buffers.order_error == expected
