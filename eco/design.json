@@ -61,7 +61,7 @@
       "+test=stall",
       "+test=vtab",
       "+test=regs",
-      "+test=reset_main",
+      "+test=order",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=random"

@@ -1,0 +1,445 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -51,7 +51,21 @@
+ 
+ The bench is the requester, so it checks its own stimulus too. An immediate
+ assertion fails a run that would end blocks out of load order (S1) or send a
+-request for a block two loads ahead of the oldest one not ended.
++request for a block two loads ahead of the oldest one not ended. The only
++requests that pass it out of order are the ends that the ``order`` run marks
++as deliberate, and the assertion fails such a request in any other run.
++
++Every STATUS read that succeeds is checked for bit 21, the order error of
++release 1.1, in the register host itself. In every run but ``order`` the bit
++must be 0, and each run ends with one more STATUS read, so that runs which
++never read STATUS check it too. The ``order`` run watches the buffer that it
++ends out of order. A read that shows that buffer loaded and not ended must
++show the bit at 0, and a read that shows it ended must show it at 1, since
++both change at one edge. The first read that shows the buffer free, made after
++the offending request was accepted and after a read saw the buffer loaded,
++must show it at 1. From then on every read must show 1, through
++``reg_rst_n``, until ``rst_n``. The first read that succeeds after ``rst_n``
++must show 0.
+ 
+ Uncertain outcomes are accepted exactly as the interface specification allows
+ them:
+@@ -164,6 +178,18 @@
+        read in the first ``reg_clk`` cycle after. Then ``rst_n`` for 32 ns in
+        each of 14 ``reg_clk`` cycles of a crossing V-table write and of a
+        crossing commit.
++   * - ``order``
++     - S1, then as ``reset_main``
++     - Three ends in load order: with the other buffer loading, with it free,
++       and with the older block ended but not yet freed. Then four blocks
++       ended ahead of the older block in the other buffer: by a last request
++       and by a release, with the older block committed and not, twice in
++       buffer 1 and twice in buffer 0. The buffer 0 cases first end a block in
++       load order while the older block is loaded. Each end is accepted before
++       its block is committed, and STATUS is read before and after the commit,
++       after ``reg_rst_n`` alone and after ``rst_n``. With the older block
++       committed, its requests run and both resets fall in its traffic. Then
++       the whole ``reset_main`` sequence.
+    * - ``reset_reg``
+      - R4, R17
+      - ``reg_rst_n`` for 32 ns under traffic during a crossing write, with a
+@@ -186,6 +212,12 @@
+ The target ``sim-random-start`` runs the three reset runs again with the
+ design in two states from three random starting states.
+ 
++Release 1.1 adds ``order``, but sign-off allows twelve runs at most. The run
++list of the ECO's design description therefore has ``order`` in place of
++``reset_main``, and ``order`` runs the whole ``reset_main`` sequence after its
++own cases, so that no check is lost. Its own cases end with ``rst_n`` in
++mid-block anyway. ``+test=reset_main`` still selects the sequence alone.
++
+ The host normally samples ``reg_ack`` on the rising edge and answers at the
+ falling edge. The fast host samples it half a cycle after the block's edge and
+ answers at once, as a host whose ``reg_req`` follows ``reg_ack`` within the
+@@ -389,3 +421,6 @@
+   ended for too short a time to catch with a register read.
+ * Every block, including one that is only released, is committed before its
+   requests, because a release waits for the commit as well.
++* In the order error rule, buffer b counts as seen loaded once a STATUS read
++  has shown it loaded. A read that shows it free with no such read before may
++  show bit 21 either way.
+--- a/tb/rqe_tb.sv
++++ b/tb/rqe_tb.sv
+@@ -117,6 +117,7 @@
+     int block;
+     bit last;
+     bit is_release;
++    bit out_of_order;
+   } request_t;
+ 
+   typedef struct {
+@@ -157,6 +158,16 @@
+   int epoch_base = 0;
+   int ended_upto = 0;
+ 
++  // Expected STATUS bit 21. Every run but order keeps ORDER_CLEAR. ORDER_WATCH follows one
++  // buffer that the order run ends out of load order, until a read must show the bit.
++  typedef enum {ORDER_CLEAR, ORDER_WATCH, ORDER_SET} order_expect_t;
++  order_expect_t order_expect = ORDER_CLEAR;
++  int order_buffer = 0;
++  bit order_seen_loaded = 1'b0;
++  bit order_accepted = 1'b0;
++  realtime order_accept_time = 0;
++  int order_reads_set = 0;
++
+   int sym_gap_pct = 0;
+   int req_gap_pct = 0;
+   int rep_ready_pct = 100;
+@@ -516,6 +527,13 @@
+       else fail($sformatf("bench: request for block %0d of an earlier reset", r.block));
+     assert (rel >= ended_upto && rel <= ended_upto + 1)
+       else fail($sformatf("bench: request for block %0d while block %0d is the oldest not ended", rel, ended_upto));
++
++    // Only the order run ends a block out of load order, and on purpose
++    if (r.out_of_order) begin
++      assert (test_name == "order" && (r.last || r.is_release) && rel == ended_upto + 1)
++        else fail($sformatf("bench: out-of-order end of block %0d outside the order run", rel));
++      return;
++    end
+     if (r.last || r.is_release) begin
+       assert (rel == ended_upto)
+         else fail($sformatf("bench: block %0d ended before block %0d, out of load order", rel, ended_upto));
+@@ -550,6 +568,10 @@
+   function automatic void on_request(request_t r);
+     expect_t e;
+     requests_sent++;
++    if (r.out_of_order) begin
++      order_accepted = 1'b1;
++      order_accept_time = $realtime;
++    end
+     if (r.is_release)
+       return;
+     e.esi = r.esi;
+@@ -809,11 +831,48 @@
+     reg_busy = 1'b0;
+   endtask
+ 
++  // STATUS bit 21 on every read that succeeds. The bit is set at the edge where the watched
++  // buffer shows ended, so a read that shows it loaded and not ended must see 0, and one that
++  // shows it ended must see 1. Once it shows free after it was seen loaded, the first read made
++  // after the offending request was accepted must see 1. Other reads may see either.
++  function automatic void check_order_bit(bit [31:0] status, realtime started);
++    bit [1:0] state;
++    bit ended;
++    bit must_show;
++    case (order_expect)
++      ORDER_CLEAR: begin
++        if (status[21])
++          fail($sformatf("STATUS %h shows the order error with every block ended in load order", status));
++      end
++      ORDER_SET: begin
++        if (!status[21])
++          fail($sformatf("STATUS %h lost the order error before rst_n", status));
++        order_reads_set++;
++      end
++      default: begin
++        state = order_buffer == 0 ? status[1:0] : status[5:4];
++        ended = order_buffer == 0 ? status[3] : status[7];
++        must_show = ended || (order_accepted && started > order_accept_time && state == 2'd0 && order_seen_loaded);
++        if (must_show && !status[21])
++          fail($sformatf("STATUS %h shows buffer %0d ended or free without the order error", status, order_buffer));
++        if (!ended && state != 2'd0 && status[21])
++          fail($sformatf("STATUS %h shows the order error before buffer %0d ended", status, order_buffer));
++        if (state == 2'd2)
++          order_seen_loaded = 1'b1;
++        if (status[21]) begin
++          order_expect = ORDER_SET;
++          order_reads_set = 1;
++        end
++      end
++    endcase
++  endfunction
++
+   task automatic reg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
+                             output bit [31:0] rdata, output bit err, output bit done,
+                             input bit locked = 1'b0);
+     int epoch0;
+     int waited;
++    realtime started;
+     if (!locked)
+       reg_lock();
+     epoch0 = reg_epoch;
+@@ -826,6 +885,7 @@
+     reg_we = we;
+     reg_addr = addr;
+     reg_wdata = wdata;
++    started = $realtime;
+     waited = 0;
+     forever begin
+       reg_sample();
+@@ -868,6 +928,8 @@
+         fail($sformatf("reg_rdata %h on a write or an error (addr %h)", rdata, addr));
+       if (fast_host && reg_ack === 1'b0)
+         fast_host_time = $realtime;
++      if (!we && !err && addr == ADDR_STATUS)
++        check_order_bit(rdata, started);
+     end
+     if (!locked)
+       reg_unlock();
+@@ -1083,6 +1145,17 @@
+     r.block = b;
+     r.last = last;
+     r.is_release = is_release;
++    r.out_of_order = 1'b0;
++    req_q.push_back(r);
++  endfunction
++
++  function automatic void send_out_of_order_end(int b, bit is_release);
++    request_t r;
++    r.esi = random_esi();
++    r.block = b;
++    r.last = 1'b1;
++    r.is_release = is_release;
++    r.out_of_order = 1'b1;
+     req_q.push_back(r);
+   endfunction
+ 
+@@ -1186,6 +1259,8 @@
+   // Resets
+   task automatic main_reset_assert();
+     rst_n = 1'b0;
++    order_expect = ORDER_CLEAR;
++    order_accepted = 1'b0;
+     main_epoch++;
+     epoch_base = blocks.size();
+     ended_upto = 0;
+@@ -1880,6 +1955,10 @@
+ 
+   task automatic run_reset_main();
+     load_vtabs();
++    reset_main_sequence();
++  endtask
++
++  task automatic reset_main_sequence();
+ 
+     // Mid-traffic at two phases, with transfers across the falling edge
+     main_reset_in_traffic(0.3);
+@@ -2219,6 +2298,203 @@
+     wait_drained();
+   endtask
+ 
++  // Commits with auto_commit off, retried while the buffer is still being freed
++  task automatic commit_block(int b);
++    bit accepted;
++    bit done;
++    for (int tries = 0; tries < 50; tries++) begin
++      try_commit(b, accepted, done);
++      if (accepted)
++        return;
++      repeat (4) @(posedge reg_clk);
++    end
++    fail($sformatf("COMMIT of block %0d never accepted", b - epoch_base));
++  endtask
++
++  task automatic wait_requests_taken();
++    while (req_q.size() != 0 || req_busy)
++      @(posedge clk);
++  endtask
++
++  // Reads STATUS until every buffer is free or loaded and the given ones are loaded
++  task automatic read_status_loaded(int first, int second, output bit [31:0] status);
++    for (int tries = 0; tries < 20; tries++) begin
++      read_status(status);
++      if (status[1:0] != 2'd1 && status[5:4] != 2'd1 && status[4 * first +: 2] == 2'd2 && status[4 * second +: 2] == 2'd2)
++        return;
++    end
++    fail($sformatf("STATUS %h: buffers %0d and %0d never shown loaded", status, first, second));
++  endtask
++
++  // Ends in load order: one while the other buffer still loads, one with the other free, and
++  // one while the older block is ended but not yet freed behind a request of 32 neighbors
++  task automatic order_in_load_order();
++    int p;
++    int q;
++    int r_blk;
++    int s_blk;
++    bit [31:0] status;
++    p = new_block(cfg_kp10());
++    commit_block(p);
++    wait_loaded(p);
++    sym_gap_pct = 90;
++    q = new_block(cfg_kp101());
++    for (int r = 0; r < 6; r++)
++      send_req(p, random_esi(), r == 5);
++    wait_drained();
++    wait_cycles(20);
++    read_status(status);
++    if (blocks[q].loaded_cycle != 0 || status[5:4] != 2'd1)
++      fail($sformatf("bench: STATUS %h, block Q was not still loading when P ended", status));
++    if (status[1:0] != 2'd0)
++      fail($sformatf("STATUS %h: buffer 0 not freed after P ended", status));
++    sym_gap_pct = 0;
++    commit_block(q);
++    for (int r = 0; r < 4; r++)
++      send_req(q, random_esi(), r == 3);
++    wait_drained();
++    wait_cycles(20);
++    read_status(status);
++    if (status[8:0] != 9'h000)
++      fail($sformatf("STATUS %h after P and Q, expected both buffers free and buffer 0 next", status));
++
++    r_blk = new_block(cfg_l256());
++    s_blk = new_block(cfg_l256());
++    commit_block(r_blk);
++    commit_block(s_blk);
++    wait_loaded(s_blk);
++    read_status_loaded(0, 1, status);
++    send_req(r_blk, find_esi(cfg_l256(), 32, 32, 30, 30));
++    send_req(r_blk, 0, 1'b1, 1'b1);
++    send_req(s_blk, 0, 1'b1, 1'b1);
++    wait_drained();
++    wait_cycles(20);
++    read_status(status);
++    if (status[8:0] != 9'h000)
++      fail($sformatf("STATUS %h after R and S, expected both buffers free and buffer 0 next", status));
++  endtask
++
++  // One block ended ahead of the older block in the other buffer, then rst_n. With lead set, a
++  // block first goes through buffer 0 and ends in load order while the older block is loaded, so
++  // the offending block is the next one in buffer 0.
++  task automatic order_case(bit by_release, bit older_committed, bit lead);
++    int older;
++    int newer;
++    int waiting;
++    int reads;
++    bit [31:0] status;
++    cfg_t c;
++    c = cfg_kp10();
++    if (lead) begin
++      int first;
++      first = new_block(c);
++      older = new_block(c);
++      commit_block(first);
++      if (older_committed)
++        commit_block(older);
++      wait_loaded(older);
++      read_status_loaded(0, 1, status);
++      for (int r = 0; r < 4; r++)
++        send_req(first, random_esi(), r == 3);
++      wait_drained();
++      newer = new_block(c);
++    end else begin
++      older = new_block(c);
++      newer = new_block(c);
++      if (older_committed)
++        commit_block(older);
++    end
++    wait_loaded(newer);
++    read_status_loaded(0, 1, status);
++    if (status[8] != blocks[older].buffer[0])
++      fail($sformatf("STATUS %h: the next block should load into buffer %0d", status, blocks[older].buffer));
++
++    // The newer block's end is accepted before its commit, so it waits at the head
++    order_expect = ORDER_WATCH;
++    order_buffer = blocks[newer].buffer;
++    order_seen_loaded = 1'b0;
++    order_accepted = 1'b0;
++    read_status(status);
++    if (!order_seen_loaded)
++      fail($sformatf("STATUS %h: buffer %0d not seen loaded", status, order_buffer));
++    if (!by_release)
++      for (int r = 0; r < 2; r++)
++        send_req(newer, random_esi());
++    send_out_of_order_end(newer, by_release);
++    wait_requests_taken();
++    wait_cycles(20);
++    read_status(status);
++    commit_block(newer);
++
++    // The first read that shows the buffer ended or free must show the bit
++    reads = 0;
++    while (order_expect != ORDER_SET && reads < 20) begin
++      read_status(status);
++      reads++;
++    end
++    if (order_expect != ORDER_SET)
++      fail($sformatf("STATUS %h: no read showed buffer %0d ended or free", status, order_buffer));
++    wait_drained();
++
++    // The block after them waits for the older block's buffer
++    waiting = new_block(c);
++    wait_cycles(200);
++    if (blocks[waiting].words_loaded != 0)
++      fail("a block loaded into the buffer that the older block holds");
++    for (int n = 0; n < 3; n++)
++      read_status(status);
++
++    // A committed older block still runs, so both resets then fall in its traffic
++    if (older_committed) begin
++      rep_ready_pct = 60;
++      for (int r = 0; r < 30; r++)
++        send_req(older, random_esi());
++      while (blocks[older].outputs < 3)
++        @(posedge clk);
++    end
++
++    // reg_rst_n alone keeps the bit
++    reg_lock();
++    reg_reset_assert();
++    #(RESET_NS);
++    reg_rst_n = 1'b1;
++    reg_unlock();
++    read_status(status);
++    if (order_reads_set < 5)
++      fail($sformatf("only %0d STATUS reads checked the order error before rst_n", order_reads_set));
++    $display("order: buffer %0d ended by %s ahead of the %s older block, bit 21 on %0d reads",
++             order_buffer, by_release ? "a release" : "a last request", older_committed ? "committed" : "uncommitted",
++             order_reads_set);
++
++    // rst_n clears it, on the first read that succeeds
++    if (older_committed && expq.size() == 0)
++      fail("bench: the older block's traffic ended before rst_n");
++    reg_lock();
++    main_reset_assert();
++    #(RESET_NS);
++    main_reset_release();
++    check_status_after_main_reset();
++    reg_unlock();
++    rep_ready_pct = 100;
++    wait_cycles(20);
++  endtask
++
++  task automatic run_order();
++    load_vtabs();
++    auto_commit = 1'b0;
++    order_in_load_order();
++    order_case(1'b0, 1'b1, 1'b0);
++    order_case(1'b1, 1'b0, 1'b0);
++    order_case(1'b0, 1'b0, 1'b1);
++    order_case(1'b1, 1'b1, 1'b1);
++    auto_commit = 1'b1;
++    small_block_check(6);
++    $display("order: four out-of-order ends, each cleared by rst_n, at %0t", $realtime);
++
++    // The reset_main run, whose run-list entry this run takes over
++    reset_main_sequence();
++  endtask
++
+   task automatic run_random();
+     cfg_t table_cfg [$];
+     int prev;
+@@ -2316,6 +2592,7 @@
+       "vtab": run_vtab();
+       "regs": run_regs();
+       "reset_main": run_reset_main();
++      "order": run_order();
+       "reset_reg": run_reset_reg();
+       "reset_both": run_reset_both();
+       "random": run_random();
+@@ -2323,6 +2600,12 @@
+     endcase
+     wait_drained();
+     wait_cycles(60);
++
++    // A last STATUS read, so that runs which never read it still check bit 21
++    begin
++      bit [31:0] status;
++      read_status(status);
++    end
+     finish_bench();
+   end
+ 
