@@ -23,26 +23,28 @@
  
  Uncertain outcomes are accepted exactly as the interface specification allows
  them:
-@@ -164,6 +178,18 @@
+@@ -164,6 +178,20 @@
         read in the first ``reg_clk`` cycle after. Then ``rst_n`` for 32 ns in
         each of 14 ``reg_clk`` cycles of a crossing V-table write and of a
         crossing commit.
 +   * - ``order``
-+     - S1, then as ``reset_main``
++     - S1, R13, then as ``reset_main``
 +     - Three ends in load order: with the other buffer loading, with it free,
-+       and with the older block ended but not yet freed. Then four blocks
-+       ended ahead of the older block in the other buffer: by a last request
-+       and by a release, with the older block committed and not, twice in
-+       buffer 1 and twice in buffer 0. The buffer 0 cases first end a block in
-+       load order while the older block is loaded. Each end is accepted before
-+       its block is committed, and STATUS is read before and after the commit,
-+       after ``reg_rst_n`` alone and after ``rst_n``. With the older block
-+       committed, its requests run and both resets fall in its traffic. Then
-+       the whole ``reset_main`` sequence.
++       and with the older block ended but not yet freed. The last of these
++       ends behind a d = 30 request, and requests of the next block in buffer
++       1 queue right behind its end, as ``buffers`` does for buffer 0. Then
++       four blocks ended ahead of the older block in the other buffer: by a
++       last request and by a release, with the older block committed and not,
++       twice in buffer 1 and twice in buffer 0. The buffer 0 cases first end a
++       block in load order while the older block is loaded. Each end is
++       accepted before its block is committed, and STATUS is read before and
++       after the commit, after ``reg_rst_n`` alone and after ``rst_n``. With
++       the older block committed, its requests run and both resets fall in its
++       traffic. Then the whole ``reset_main`` sequence.
     * - ``reset_reg``
       - R4, R17
       - ``reg_rst_n`` for 32 ns under traffic during a crossing write, with a
-@@ -186,6 +212,12 @@
+@@ -186,6 +214,12 @@
  The target ``sim-random-start`` runs the three reset runs again with the
  design in two states from three random starting states.
  
@@ -55,7 +57,159 @@
  The host normally samples ``reg_ack`` on the rising edge and answers at the
  falling edge. The fast host samples it half a cycle after the block's edge and
  answers at once, as a host whose ``reg_req`` follows ``reg_ack`` within the
-@@ -389,3 +421,6 @@
+@@ -277,6 +311,89 @@
+ assertion fired on a copy of the bench whose workload never ended its first
+ block.
+ 
++Release 1.1
++-----------
++
++Seed 1 on the RTL with the patches of ``eco/``, with ``order`` in place of
++``reset_main``. Both simulators pass every run, and ``order`` also passes
++seeds 2 to 5 and random starts 1 to 3.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Run
++     - Result
++     - Verilator (s)
++     - Simulator (s)
++   * - ``workload``
++     - pass, 258.8 Gb/s
++     - 0.84
++     - 0.70
++   * - ``latency``
++     - pass, 31 cycles
++     - 0.86
++     - 0.57
++   * - ``config``
++     - pass
++     - 0.90
++     - 0.54
++   * - ``buffers``
++     - pass
++     - 0.83
++     - 0.57
++   * - ``commit``
++     - pass
++     - 0.40
++     - 0.43
++   * - ``stall``
++     - pass
++     - 0.85
++     - 0.57
++   * - ``vtab``
++     - pass
++     - 0.81
++     - 0.47
++   * - ``regs``
++     - pass
++     - 0.65
++     - 0.50
++   * - ``order``
++     - pass
++     - 1.03
++     - 0.53
++   * - ``reset_reg``
++     - pass
++     - 0.68
++     - 0.55
++   * - ``reset_both``
++     - pass
++     - 1.11
++     - 0.52
++   * - ``random``
++     - pass
++     - 0.42
++     - 0.44
++
++The Verilator times come from the sign-off bench check, which gives 9.4 s for
++the twelve runs together, against its limit of 40 s.
++
++The bit 21 checks were seen to fail on broken copies of the patched RTL, and
++the release 1.0 bench passes all its runs on each of them.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 50 50
++
++   * - Broken flag
++     - Runs that fail
++   * - never set
++     - ``order``, at the first read that shows buffer 1 ended
++   * - also set on an end in load order (next-buffer term left out)
++     - ``workload``, ``config``, ``buffers``, ``order``, ``reset_reg``,
++       ``random``
++   * - also set when the older block is ended but not yet freed
++     - ``config``, ``buffers``, ``order``
++
+ Coverage
+ ========
+ 
+@@ -294,6 +411,9 @@
+    * - now
+      - 100% (899)
+      - 100% (403)
++   * - release 1.1, with the ECO's patches
++     - 100% (904)
++     - 100% (406)
+ 
+ The five branches that were missed were the ``test_mode`` side of the four
+ reset selects in ``rqe_top`` and the wait in the register port for the
+@@ -330,6 +450,22 @@
+      - 28 of 30
+      - 19 of 20
+      - 7, 29, 90
++   * - release 1.1, default
++     - 30 of 30
++     - 18 of 20
++     - 96, 101
++   * - release 1.1, ``--seed 2``
++     - 28 of 30
++     - 19 of 20
++     - 8, 29, 90
++   * - release 1.1, ``--seed 3``, before buffer 1 in ``order``
++     - 28 of 30
++     - 20 of 20
++     - 10, 17
++   * - release 1.1, ``--seed 3``
++     - 29 of 30
++     - 20 of 20
++     - 10
+ 
+ Survivor 30 of the first draw stuck bit 1 of v at 0 in one compare of the
+ degree table. The V tables from ``vtab.hex`` never put v within a few units of
+@@ -340,6 +476,15 @@
+ Mutant 95 of the first row is the same change as 96, renumbered by the RTL
+ change in between.
+ 
++On release 1.1 the default draw has no mutant in the order error logic.
++Mutant 5 of ``--seed 2`` inverts the buffer that the flag takes as the other
++one, and it is caught by the last STATUS read of ``random`` and by ``order``.
++Mutant 8 of ``--seed 2`` is the same change as mutant 7 of release 1.0.
++Survivor 17 of ``--seed 3`` let a request for buffer 1 leave the head while
++the buffer was ended and not yet freed, so it ran on the old block. Only
++``buffers`` queued a request right behind an end, and only in buffer 0, so
++``order`` now does it in buffer 1 and catches it.
++
+ Surviving mutants
+ -----------------
+ 
+@@ -367,6 +512,12 @@
+   never picked. The block then works with six slots. Data, order and latency
+   are unchanged, and ``workload`` gives 257.2 Gb/s, above the 247 Gb/s target.
+   Nothing at the pins gives the number of slots.
++* 10 (release 1.1, ``--seed 3``), the clock of the tag store gate of reorder
++  buffer entry 9 inverted. The entry then takes the ESI and slot of an
++  allocation at the falling edge of its cycle, half a cycle early. The only
++  reader within that half cycle is the rest position of the write grant,
++  when the buffer is empty and entry 9 is the head, and no slot can finish a
++  word before the grant is worked out again from the new entry.
+ * 90 (``--seed 2``), the register port's main side leaving the V-table state
+   without waiting for the tuple generator's ready. The access itself is still
+   held until the generator takes it, one cycle later at most, so only the
+@@ -389,3 +540,6 @@
    ended for too short a time to catch with a register read.
  * Every block, including one that is only released, is committed before its
    requests, because a release waits for the commit as well.
@@ -218,7 +372,7 @@
  
      // Mid-traffic at two phases, with transfers across the falling edge
      main_reset_in_traffic(0.3);
-@@ -2219,6 +2298,203 @@
+@@ -2219,6 +2298,218 @@
      wait_drained();
    endtask
  
@@ -251,12 +405,16 @@
 +  endtask
 +
 +  // Ends in load order: one while the other buffer still loads, one with the other free, and
-+  // one while the older block is ended but not yet freed behind a request of 32 neighbors
++  // one while the older block is ended but not yet freed behind a request of 32 neighbors. That
++  // last block also ends behind such a request, with requests of the next block in buffer 1
++  // right after its end.
 +  task automatic order_in_load_order();
 +    int p;
 +    int q;
 +    int r_blk;
 +    int s_blk;
++    int t_blk;
++    int u_blk;
 +    bit [31:0] status;
 +    p = new_block(cfg_kp10());
 +    commit_block(p);
@@ -284,18 +442,29 @@
 +
 +    r_blk = new_block(cfg_l256());
 +    s_blk = new_block(cfg_l256());
++    t_blk = new_block(cfg_kp10());
++    u_blk = new_block(cfg_kp20());
 +    commit_block(r_blk);
 +    commit_block(s_blk);
 +    wait_loaded(s_blk);
 +    read_status_loaded(0, 1, status);
 +    send_req(r_blk, find_esi(cfg_l256(), 32, 32, 30, 30));
 +    send_req(r_blk, 0, 1'b1, 1'b1);
++    send_req(s_blk, find_esi(cfg_l256(), 32, 32, 30, 30));
 +    send_req(s_blk, 0, 1'b1, 1'b1);
++    for (int r = 0; r < 3; r++)
++      send_req(u_blk, random_esi());
++    send_req(t_blk, 0, 1'b1, 1'b1);
++    send_req(u_blk, random_esi(), 1'b1);
++    commit_block(t_blk);
++    commit_block(u_blk);
 +    wait_drained();
 +    wait_cycles(20);
 +    read_status(status);
 +    if (status[8:0] != 9'h000)
-+      fail($sformatf("STATUS %h after R and S, expected both buffers free and buffer 0 next", status));
++      fail($sformatf("STATUS %h after R to U, expected both buffers free and buffer 0 next", status));
++    if (blocks[s_blk].outputs != 1 || blocks[u_blk].outputs != 4)
++      fail("bench: symbol counts of S and U are off");
 +  endtask
 +
 +  // One block ended ahead of the older block in the other buffer, then rst_n. With lead set, a
@@ -422,7 +591,7 @@
    task automatic run_random();
      cfg_t table_cfg [$];
      int prev;
-@@ -2316,6 +2592,7 @@
+@@ -2316,6 +2607,7 @@
        "vtab": run_vtab();
        "regs": run_regs();
        "reset_main": run_reset_main();
@@ -430,7 +599,7 @@
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();
        "random": run_random();
-@@ -2323,6 +2600,12 @@
+@@ -2323,6 +2615,12 @@
      endcase
      wait_drained();
      wait_cycles(60);
