@@ -528,7 +528,8 @@ then acts synchronously. A reset of one domain alone leaves the other running.
    * - ``rst_n``
      - Drops the accepted words and requests, the symbols in flight and the
        output register. All buffers become free, uncommitted and not ended,
-       the next block loads into buffer 0, and COUNT returns to 0. The V
+       the next block loads into buffer 0, and COUNT and the order error
+       (release 1.1) return to 0. The V
        tables and everything on ``reg_clk`` are kept.
      - ``sym_ready``, ``req_ready`` and ``rep_valid`` are low from the eighth
        ``clk`` edge after ``rst_n`` falls until the reset ends, and rise again
