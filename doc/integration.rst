@@ -8,25 +8,28 @@ on the west and the packetizer across a channel to the east. The interface
 specification defines the ports, handshakes and registers. These notes cover
 what the chip has to provide and what it gets.
 
-The outline was fixed at RTL freeze and stays the same in every layout. The
-other figures come from route 09, the layout that the flow at commit
-``7af4d1d`` builds and the candidate for release, or from sign-off 04, the
-whole sign-off run on route 09. Each table names its run. The hand-off set of
-release 1.0 comes from ``make signoff`` on a clean checkout of commit
-``125944e``, whose flow and scripts are those of ``7af4d1d`` (release 01).
+These notes describe release 1.1. It is release 1.0 (route 09, the layout of
+commit ``7af4d1d``) with one ECO that adds the order error, STATUS bit 21, and
+changes nothing else at the ports. The ECO placed 16 new cells and removed one
+on route 09's routed database, kept every other cell and every pin where it
+was, and routed 66 nets again (run record ECO 01). The figures come from that
+layout or from sign-off ECO 01, its whole sign-off run, and each table names
+its run. Where release 1.1 and release 1.0 differ, the difference is small,
+and release 1.0's notes stay in the history at commit ``a4a2ea9``.
 
-Sign-off 04 passed every check of the sign-off command on route 09. Its DRC
-read 130 of the die's 648 windows, as the command does by default, and its LVS
-traced the metal and vias to the cells' pins, because the kit has no LVS deck.
+The outline was fixed at RTL freeze and stays the same in every layout.
+Sign-off ECO 01 passed every check of the sign-off command. Its DRC read 130
+of the die's 648 windows, as the command does by default, and its LVS traced
+the metal and vias to the cells' pins, because the kit has no LVS deck.
 
-.. list-table:: Worst slack (sign-off 04, extracted parasitics)
+.. list-table:: Worst slack (sign-off ECO 01, extracted parasitics)
    :header-rows: 1
 
    * - Check
      - Slack
      - Worst path
    * - setup, SS, functional mode
-     - +27.7 ps
+     - +27.6 ps
      - inside the tuple generator, from a modulo remainder register to a
        tuple entry register
    * - hold, FF, functional and shift mode
@@ -36,7 +39,7 @@ traced the metal and vias to the cells' pins, because the kit has no LVS deck.
 Outline and pins
 ================
 
-.. list-table:: Outline (fixed at RTL freeze, route 09)
+.. list-table:: Outline (fixed at RTL freeze)
    :header-rows: 1
    :widths: 24 76
 
@@ -53,7 +56,7 @@ Every signal pin touches the die edge. The pin shapes are 0.084 x 0.024 um
 on M4, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. Positions in the
 table are pin centres, and the north edge has no pins.
 
-.. list-table:: Pins (route 09, abstract LEF)
+.. list-table:: Pins (release 1.1, abstract LEF, the same as release 1.0)
    :header-rows: 1
    :widths: 12 50 8 8 22
 
@@ -148,7 +151,7 @@ power straps and M1 to M6 our own wiring. A chip wire on a reserved track
 therefore crosses the block straight from the south edge to the north edge and
 changes layer only outside the outline.
 
-.. list-table:: Reserved tracks and the clock layer rule (route 09)
+.. list-table:: Reserved tracks and the clock layer rule (release 1.1)
    :header-rows: 1
    :widths: 60 40
 
@@ -198,7 +201,7 @@ Below them, M5 and M6 straps and the M1 and M2 cell rails carry the supply into
 the rows. On M7 the grid has only the via stacks from M5 to M8, all off the
 reserved tracks.
 
-.. list-table:: Top straps (route 09, abstract LEF)
+.. list-table:: Top straps (release 1.1, abstract LEF, the same as release 1.0)
    :header-rows: 1
    :widths: 8 12 8 38 14 20
 
@@ -253,7 +256,7 @@ takes the share in the table, and the chip's own drop must stay within what is
 left. With bumps elsewhere these figures no longer hold, and we then run the
 analysis again with the chip's bump map.
 
-.. list-table:: Static IR drop (sign-off 04 on route 09, at TT, 206.1 mW on the workload run)
+.. list-table:: Static IR drop (sign-off ECO 01, at TT, 206.1 mW on the workload run)
    :header-rows: 1
    :widths: 10 20 30 18 22
 
@@ -292,14 +295,14 @@ branches to meet the latest one, which belongs to a bank's read gate whose
 registers straddle the bank row. The design plan describes the tree in its
 section Clocking. The skew is 35.2 ps at SS and about 30 ps at TT and FF, SRAM
 pins included, and the slew at the register clock pins is at most 36.5 ps at
-TT (sign-off 04).
+TT (sign-off ECO 01).
 
 The table gives the insertion delay from each pin to the register clock pins,
 with extracted parasitics. Each register counts at the mean of its early and
 late arrival, with the constraints' input driver on the clock pin. The shift
 mode gives exactly the same figures, since the trees are the same.
 
-.. list-table:: Insertion delay in ps, functional and shift mode (route 09, clock reports; port registers from sign-off 04)
+.. list-table:: Insertion delay in ps, functional and shift mode (release 1.1, clock reports; port registers from sign-off ECO 01)
    :header-rows: 1
    :widths: 11 8 10 10 10 10 18 23
 
@@ -313,28 +316,28 @@ mode gives exactly the same figures, since the trees are the same.
      - Port registers from the mean, at most
    * - ``clk``
      - SS
-     - 416.8
-     - 435.5
-     - 452.0
+     - 416.9
+     - 435.7
+     - 452.2
      - 35.2 (35.2)
-     - -16.1 to +10.1
+     - -16.1 to +10.0
      - 13.4
    * - ``clk``
      - TT
-     - 308.7
-     - 324.1
-     - 338.7
+     - 308.8
+     - 324.2
+     - 338.8
      - 30.0 (30.0)
-     - -11.6 to +6.8
-     - 12.7
+     - -11.6 to +6.7
+     - 12.5
    * - ``clk``
      - FF
-     - 245.6
-     - 260.6
-     - 274.3
-     - 28.7 (28.7)
-     - -11.0 to +4.9
-     - 16.2
+     - 245.7
+     - 260.7
+     - 274.2
+     - 28.6 (28.6)
+     - -11.0 to +4.8
+     - 16.1
    * - ``reg_clk``
      - SS
      - 149.1
@@ -372,7 +375,7 @@ clocked about 413 ps after a sharp edge at our ``clk`` pin, and ``sym_data``
 has 280 ps from that edge to reach our west pins. This use of the views has not
 been tried in a chip session.
 
-.. list-table:: Clock tree paths in the Liberty views, rising edge at 0 ps slew, in ps (route 09, views at ``f4c5d4e``)
+.. list-table:: Clock tree paths in the Liberty views, rising edge at 0 ps slew, in ps (release 1.1 views)
    :header-rows: 1
 
    * - Corner
@@ -383,16 +386,16 @@ been tried in a chip session.
      - ``reg_clk`` maximum
      - ``reg_clk`` midpoint
    * - SS
-     - 385.6
-     - 440.4
-     - 413.0
+     - 385.8
+     - 440.5
+     - 413.2
      - 129.5
      - 139.7
      - 134.6
    * - TT
-     - 289.6
-     - 329.7
-     - 309.6
+     - 289.7
+     - 329.8
+     - 309.8
      - 99.1
      - 108.7
      - 103.9
@@ -407,8 +410,8 @@ been tried in a chip session.
 The two tables measure differently. The clock reports read the constraints
 with their input driver on the clock pin and take each register at the mean of
 its early and late arrival, while the views give the earliest and the latest
-arrival from the pin itself. At SS the midpoint of the views is 413.0 ps and
-the mean of the reports 435.5 ps. The chip should use the views.
+arrival from the pin itself. At SS the midpoint of the views is 413.2 ps and
+the mean of the reports 435.7 ps. The chip should use the views.
 
 Port budgets
 ============
@@ -501,7 +504,10 @@ requests run, a block that is only released included, because a release waits
 for the commit like any other request. Requests may be sent before the block has
 finished loading, and requests of the two loaded blocks may be interleaved.
 Blocks must be ended in the order they were loaded, because a violation can
-hang the block until ``rst_n``.
+hang the block until ``rst_n``. From release 1.1 on, STATUS bit 21 tells the
+host that this happened (interface specification, section Order error). The
+bit stays set until ``rst_n``, which also clears the hang, so software that
+finds the encoder stopped should read STATUS before it resets the block.
 
 Packetizer
 ==========
@@ -556,7 +562,7 @@ Every flop is on one of 16 scan chains, from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
 ``reg_clk`` flops, so no chain crosses clocks.
 
-.. list-table:: Scan chains (route 09, chain list of the hand-off set)
+.. list-table:: Scan chains (release 1.1, chain list of the hand-off set)
    :header-rows: 1
 
    * - Chains
@@ -565,9 +571,12 @@ Every flop is on one of 16 scan chains, from ``scan_in[n]`` to
    * - 0, 1, 4, 5, 6, 8, 9, 10, 12, 13
      - ``clk``
      - 1,105
-   * - 2, 7, 11, 14
+   * - 7, 11, 14
      - ``clk``
      - 1,106
+   * - 2
+     - ``clk``
+     - 1,107
    * - 3
      - ``clk``
      - 1,108
@@ -580,9 +589,11 @@ A load takes as many shift cycles as the longest chain has flops, 1,108.
 In shift mode the tester has 3 ns of the 10 ns period outside the block on
 every port, counted from the mean clock arrival as in functional mode, as
 ``rqe_top.shift.sdc`` of the hand-off set gives.
-``scan_out[n]`` repeats ``scan_in[n]`` exactly, one chain length later, because
-a buffer or an inverter at the end of each chain undoes the inversions of the
-scan flops. Inside a chain each flop holds its bit inverted or not by its
+``scan_out[n]`` repeats ``scan_in[n]`` one chain length later, because a
+buffer or an inverter at the end of each chain undoes the inversions of the
+scan flops. Chain 2 is the exception in release 1.1. The ECO's flop added one
+more inversion to it and the chain's end was left as it was, so its
+``scan_out`` gives ``scan_in`` inverted. Inside a chain each flop holds its bit inverted or not by its
 position. The chain list of the hand-off set (``rqe_top.scan_chains.txt``)
 gives each flop's chain, position and polarity for pattern generation. With
 ``test_mode`` high the reset pins drive the internal resets directly, so the
@@ -595,7 +606,7 @@ Macros
 The block contains 25 SRAM macros of the kit. All their pins are internal, and
 their clocks come from our tree.
 
-.. list-table:: Macros (route 09, macro placement report)
+.. list-table:: Macros (route 09 macro placement report, unchanged in release 1.1)
    :header-rows: 1
    :widths: 20 8 24 14 34
 
@@ -631,7 +642,7 @@ every corner with a 10% derate on its delays. Every figure that rests on a
 macro's timing or power is therefore an estimate. The table lists those in
 these notes.
 
-.. list-table:: Figures that rest on the typical macro views (route 09 and sign-off 04)
+.. list-table:: Figures that rest on the typical macro views (release 1.1 and sign-off ECO 01)
    :header-rows: 1
    :widths: 36 26 38
 
@@ -639,15 +650,15 @@ these notes.
      - Value
      - Reason
    * - setup slack at SS of the worst path into an SRAM
-     - +25.4 ps (route 09, flow)
+     - +25.3 ps (release 1.1, flow)
      - The path ends at an address pin of a V-table SRAM, and the SRAM's
        setup time comes from its typical view. The worst path of the flow,
        inside the tuple generator, has +24.4 ps.
    * - power on the workload run at TT
-     - 206.1 mW (sign-off 04)
+     - 206.1 mW (sign-off ECO 01)
      - The macros' power, 181.8 mW of the total.
    * - static IR drop
-     - 2.58% on VDD, 2.35% on VSS (sign-off 04)
+     - 2.58% on VDD, 2.35% on VSS (sign-off ECO 01)
      - The same power.
 
 The kit ships no simulation model that matches the 64x28 SRAM or the 64x64
@@ -657,13 +668,14 @@ ports from ``rtl/models`` instead.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off set from the routed database into
-``build/views``, under the names of the table. It writes ``MANIFEST`` last,
+``make views`` builds the hand-off set of release 1.1 from the ECO's routed
+database into ``build/eco/views``, under the names of the table, and that of
+release 1.0 into ``build/views``. It writes ``MANIFEST`` last,
 with the name, size and sha256 of each file, and only once the check of the
 abstract and the checks of both SDC files have passed. The first line of the
 manifest names the commit that built the set.
 
-.. list-table:: Hand-off set (route 09, ``make views`` at ``f4c5d4e``)
+.. list-table:: Hand-off set (release 1.1)
    :header-rows: 1
    :widths: 12 30 58
 
@@ -752,7 +764,7 @@ Our outputs were closed at the loads of the port-budget table. The arcs follow
 the load up to each output's limit in the views (46 to 369 fF), and the chip's
 analysis sees what a heavier load costs.
 
-.. list-table:: Internal limits in the Liberty views, in ps (route 09, views at ``f4c5d4e``)
+.. list-table:: Internal limits in the Liberty views, in ps (release 1.1 views)
    :header-rows: 1
 
    * - Clock pin
@@ -762,8 +774,8 @@ analysis sees what a heavier load costs.
    * - ``clk`` minimum period
      - 665.2
      - 541.9
-     - 510.3
+     - 510.4
    * - ``reg_clk`` minimum period
-     - 804.7
-     - 578.2
-     - 455.6
+     - 804.8
+     - 578.3
+     - 455.7

@@ -8,7 +8,8 @@ the DRC count is the router's, except where a row names the deck. A run on
 another run's layout says "as route NN" for each figure that it did not
 measure again. The TNS, area and cell counts of runs D and G of clock 01 come
 from their kept final reports. Routes 08 and 09 are recorded in clock 01 and
-route 09 also in its own record.
+route 09 also in its own record. ECO 01 is release 1.1, an ECO on route 09's
+database.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,12 @@ route 09 also in its own record.
      - 0 (deck)
      - as route 09
      - as route 09
+   * - ``eco-01``
+     - release 1.1 ECO on route 09, routed, GDS and views; whole sign-off with the record, SIGNOFF PASS
+     - +24.4 (flow), +27.6 (sign-off)
+     - 0
+     - +7.6 (FF, flow), +7.5 (FF, sign-off)
+     - not reported (incremental global route)
+     - 0, and 0 (deck)
+     - 42,727
+     - 122,058

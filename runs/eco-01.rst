@@ -1,0 +1,159 @@
+ECO 01: the order error, patched into release 1.0's routed database
+====================================================================
+
+Release 1.1 adds STATUS bit 21, the order error (interface specification,
+section Order error), as an ECO on route 09, the routed database of release
+1.0. The RTL change is ``eco/rtl.patch``: one flag register in the symbol load
+unit and its read in STATUS. ``rtl/``, ``tb/`` and the flow stayed as they
+were, and ``make layout`` still gives route 09's DEF (sha256
+``f078a998...``). The ECO's layout is the DEF with sha256 ``4d296c64...``,
+built by the stages of commit ``382fca2``.
+
+Changed logic
+-------------
+
+The patched RTL synthesizes to 87,338 cells against release 1.0's 86,701,
+and the two netlists differ in many places where the logic did not change,
+so the changed cones were found by function. ``eco/cones.py`` simulated
+route 09's netlist and the patched netlist over 4,096 random patterns and
+compared all 17,571 common endpoints::
+
+    changed 2
+      differs input u_regs.response_rdata[21]$_DFFE_PP_ D
+      new input u_sym_load.order_error$_DFFE_PP_ D
+    routed endpoints without a target 0
+    cells copied 16 registers 1
+    routed nets reused 25
+
+The flag's set logic took 10 gates and the register. The read of bit 21 took
+5 gates in place of the one (``_143344_``, an AO332) that formed the bit from
+COUNT and the V-table data with a constant 0 for STATUS. The 25 reused nets
+are route 09's own nets with the same values as the new netlist's, such as
+the queue head's decode, so the new logic hangs on existing wiring rather than
+on copies of it.
+
+The edit stage placed the 16 cells with every other cell locked, hung the
+register on the nearest main-tree leaf (``clknet_leaf_110_clk``, 2.6 um from
+its driver), put it into scan chain 2 just ahead of the nearest flop on that
+leaf, and swept the one dead gate. Detailed routing of the 48 nets whose pins
+changed took 15 s with no violation, and the whole ECO from the release
+database to the final report under a minute of layout time. Our equivalence
+check proved the ECO's netlist equal to the patched RTL in 17 s.
+
+.. image:: eco-01-cells.png
+   :width: 480
+
+The picture shows the new cells and their nets: the flag beside the symbol
+load unit at the top, and the read of bit 21 near the register port below.
+
+Sign-off ECO 01
+---------------
+
+The whole sign-off of ``signoff/rqe_top_eco1.toml`` with ``--record``, in both
+modes at SS, TT and FF, ran with four jobs for 72 minutes and gave::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        11 of 11 items passed
+    SIGNOFF PASS rqe_top_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ===============  ===============
+Figure                                 release 1.0      release 1.1
+                                       (sign-off 04)    (sign-off ECO 01)
+=====================================  ===============  ===============
+setup slack, SS (func)                 +27.7 ps         +27.6 ps
+hold slack, FF (func and shift)        +7.5 ps          +7.5 ps
+skew, main clock                       38.0 ps          37.9 ps
+mean insertion, SS                     437.6 ps         437.9 ps
+port registers from the mean, FF       16.2 ps          16.1 ps
+clock slew at TT                       36.5 ps          36.5 ps
+IR drop, VDD / VSS                     2.58% / 2.35%    2.58% / 2.35%
+power on the workload                  206.1 mW         206.1 mW
+placed cells, registers                122,043, 16,809  122,058, 16,810
+wire length                            1,342,817 um     1,342,984 um
+DRC markers outside the stock classes  0                0
+=====================================  ===============  ===============
+
+The frozen check against release 1.0's DEF kept pins, pin order, outline and
+placement, with ``_143344_`` the only exception. Its figures and the ECO's
+own goals:
+
+==============  ========  =====  =====================================================
+Figure          Measured  Bound  Derivation
+==============  ========  =====  =====================================================
+cells added     16        20     1 register, at most 12 gates for the flag's next
+                                 state (a function of 17 register bits, at least 4
+                                 gates of up to five inputs), at most 6 for bit 21's
+                                 read, and room for one hold buffer
+cells removed   1         1      bit 21's old read, one gate in route 09
+cells resized   0         0      every start cell is locked
+cells moved     0         0      every start cell is locked
+nets rerouted   66        80     the 48 nets whose pins changed, and up to two thirds
+                                 as many again that the router rips up beside them
+                                 (18 here)
+==============  ========  =====  =====================================================
+
+Setup by group
+--------------
+
+``scripts/setup_groups.tcl`` on each final database with its SS parasitics,
+worst of 20 paths in ps. Only the port groups moved, by the 0.3 ps that the
+new sink added to the mean clock arrival from which port budgets count.
+
+==============  ===========  ===========
+Group           release 1.0  release 1.1
+==============  ===========  ===========
+west ports      +41.0        +40.4
+east ports      +27.1        +26.8
+bank to slot    +65.2        +65.2
+pick loop       +47.5        +47.5
+SRAM outputs    +45.7        +45.7
+register port   +498.5       +498.5
+all paths       +24.4        +24.4
+==============  ===========  ===========
+
+The new paths have room. On the global routes the flag's worst input path had
++115.5 ps at SS and the worst hold on a new path +26.0 ps.
+
+Own checks and rules
+--------------------
+
+On the ECO's layout the rule report counts 0 reserved-track wires, 0 trunk
+wires off M6 and M7 on 2,201 trunk nets and 0 padding misses. Our clock
+reports give 35.2, 30.0 and 28.6 ps of skew at SS, TT and FF in both modes.
+Scan shift passes through all 16 chains and 16,810 flops with 0 wrong bits,
+outputs are known after reset on the synthesized and final netlists, SLVT is
+8.25% of the cells, and the bench gives 258.8 Gb/s and a first word in 31
+cycles on the final netlist. The abstract keeps all 1,388 reserved M7 tracks
+open, and its pins, supply pins and header are the same as release 1.0's.
+
+Without a metal-only ECO
+------------------------
+
+Release 1.0 has no spare cells, so the change had to place new cells and
+could not be metal-only. A metal-only version would have needed, near the
+symbol load unit and the register port, a spare scan flop with its clock pin
+free to join a leaf of the main tree and at least the gates of this patch
+(AND2, AND3, AND4, OR3, NOR2, AO21, AO32, OA332 and inverters, 15 in all) or
+a set of programmable fill cells. They would have had to be placed after
+global placement with their inputs tied, which the design plan's rule that
+every cell serves the function would have to allow.
+
+What failed or was not checked
+------------------------------
+
+* Sign-off ECO 01 ran before the order run of the bench had landed, so its
+  bench, coverage and mutants were those of the release 1.0 bench on the
+  patched RTL: 12 runs passing, 99.78% of lines and 99.75% of branches (the
+  flag's set branch unreached), and mutants 30 of 30 and 18 of 20. The bench
+  with the order run is checked by the function checks of the same
+  configuration and by the release run.
+* Chain 2 now holds 1,107 flops and its ``scan_out`` gives ``scan_in``
+  inverted, because the new flop adds one inversion and the chain's end was
+  left as it was. The chain list and the shift test follow, and the
+  integration notes say so.
+* The cone search's matching rests on random patterns. A wrong match would
+  change the function, which the equivalence checks would catch; they proved
+  the ECO's netlist.
+* The same limits as sign-off 04 apply: the rule deck samples the die's
+  windows, LVS traces metal only, and the SRAM, power and IR figures rest on
+  the typical-only macro views.
