@@ -73,8 +73,11 @@ eco-final: $(ECO_FLOW_DIR)/13_eco.odb
 eco-gds: eco-final
 	$(ECO_MAKE) gds
 
-eco-views: eco-final
+# The ECO's abstract must keep release 1.0's pins and supply pins; its open
+# reserved tracks are checked with the rest of its views.
+eco-views: eco-final $(HANDOFF_DIR)/MANIFEST
 	$(ECO_MAKE) views
+	python3 scripts/same_pins.py $(HANDOFF_DIR)/rqe_top.lef $(ECO_DIR)/views/rqe_top.lef
 
 eco-layout: eco-final
 	$(ECO_MAKE) gds views
