@@ -124,7 +124,10 @@ Scan shift passes through all 16 chains and 16,810 flops with 0 wrong bits,
 outputs are known after reset on the synthesized and final netlists, SLVT is
 8.25% of the cells, and the bench gives 258.8 Gb/s and a first word in 31
 cycles on the final netlist. The abstract keeps all 1,388 reserved M7 tracks
-open, and its pins, supply pins and header are the same as release 1.0's.
+open, and ``scripts/same_pins.py``, which ``make views`` now runs, finds its
+691 pins, supply pins and header the same as release 1.0's. That comparison
+failed, as it must, on a copy of the abstract with ``clk`` moved by one
+track.
 
 Without a metal-only ECO
 ------------------------
