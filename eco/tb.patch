@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -51,7 +51,21 @@
+@@ -51,7 +51,27 @@
  
  The bench is the requester, so it checks its own stimulus too. An immediate
  assertion fails a run that would end blocks out of load order (S1) or send a
@@ -12,18 +12,24 @@
 +Every STATUS read that succeeds is checked for bit 21, the order error of
 +release 1.1, in the register host itself. In every run but ``order`` the bit
 +must be 0, and each run ends with one more STATUS read, so that runs which
-+never read STATUS check it too. The ``order`` run watches the buffer that it
-+ends out of order. A read that shows that buffer loaded and not ended must
-+show the bit at 0, and a read that shows it ended must show it at 1, since
-+both change at one edge. The first read that shows the buffer free, made after
-+the offending request was accepted and after a read saw the buffer loaded,
-+must show it at 1. From then on every read must show 1, through
-+``reg_rst_n``, until ``rst_n``. The first read that succeeds after ``rst_n``
-+must show 0.
++never read STATUS check it too. The ``order`` run watches the block that it
++ends out of order, in its buffer b. The bit must be 0 in a read acknowledged
++before that end could leave the head of the queue, which is before the end,
++the block's last word and its commit were all accepted or started. It must
++also be 0 in a read that shows b loading, or loaded and not ended. The bench
++knows when the links accepted the end and the last word, so it needs no
++STATUS read to find the first read that must show the bit. A read started
++after the last word was accepted that shows b ended, or free once the end was
++accepted too, must show 1. The ended bit may clear in the next cycle, so the
++two bits are never compared. From then on every read must show 1, through
++``reg_rst_n``, until ``rst_n``. After ``rst_n`` only a read that starts once
++``rst_n`` has been high for four ``reg_clk`` cycles is checked, because an
++earlier one may end with ``reg_err`` or return values sampled before the
++reset. That read must show 0, and each case makes one.
  
  Uncertain outcomes are accepted exactly as the interface specification allows
  them:
-@@ -164,6 +178,20 @@
+@@ -164,6 +184,20 @@
         read in the first ``reg_clk`` cycle after. Then ``rst_n`` for 32 ns in
         each of 14 ``reg_clk`` cycles of a crossing V-table write and of a
         crossing commit.
@@ -44,7 +50,7 @@
     * - ``reset_reg``
       - R4, R17
       - ``reg_rst_n`` for 32 ns under traffic during a crossing write, with a
-@@ -186,6 +214,12 @@
+@@ -186,6 +220,12 @@
  The target ``sim-random-start`` runs the three reset runs again with the
  design in two states from three random starting states.
  
@@ -57,7 +63,7 @@
  The host normally samples ``reg_ack`` on the rising edge and answers at the
  falling edge. The fast host samples it half a cycle after the block's edge and
  answers at once, as a host whose ``reg_req`` follows ``reg_ack`` within the
-@@ -277,6 +311,89 @@
+@@ -277,6 +317,89 @@
  assertion fired on a copy of the bench whose workload never ended its first
  block.
  
@@ -147,7 +153,7 @@
  Coverage
  ========
  
-@@ -294,6 +411,9 @@
+@@ -294,6 +417,9 @@
     * - now
       - 100% (899)
       - 100% (403)
@@ -157,7 +163,7 @@
  
  The five branches that were missed were the ``test_mode`` side of the four
  reset selects in ``rqe_top`` and the wait in the register port for the
-@@ -330,6 +450,22 @@
+@@ -330,6 +456,22 @@
       - 28 of 30
       - 19 of 20
       - 7, 29, 90
@@ -180,7 +186,7 @@
  
  Survivor 30 of the first draw stuck bit 1 of v at 0 in one compare of the
  degree table. The V tables from ``vtab.hex`` never put v within a few units of
-@@ -340,6 +476,15 @@
+@@ -340,6 +482,15 @@
  Mutant 95 of the first row is the same change as 96, renumbered by the RTL
  change in between.
  
@@ -196,7 +202,7 @@
  Surviving mutants
  -----------------
  
-@@ -367,6 +512,12 @@
+@@ -367,6 +518,12 @@
    never picked. The block then works with six slots. Data, order and latency
    are unchanged, and ``workload`` gives 257.2 Gb/s, above the 247 Gb/s target.
    Nothing at the pins gives the number of slots.
@@ -209,16 +215,27 @@
  * 90 (``--seed 2``), the register port's main side leaving the V-table state
    without waiting for the tuple generator's ready. The access itself is still
    held until the generator takes it, one cycle later at most, so only the
-@@ -389,3 +540,6 @@
+@@ -389,3 +546,9 @@
    ended for too short a time to catch with a register read.
  * Every block, including one that is only released, is committed before its
    requests, because a release waits for the commit as well.
-+* In the order error rule, buffer b counts as seen loaded once a STATUS read
-+  has shown it loaded. A read that shows it free with no such read before may
-+  show bit 21 either way.
++* In the order error rule, a read is made after an acceptance when its
++  ``reg_req`` rose after the ``clk`` edge that took the transfer. It is made
++  before the offending end when its ``reg_ack`` was seen no later than the
++  last of the end's acceptance, the last word of its block and the start of
++  that block's commit, because a request leaves the head only once its buffer
++  is loaded and committed.
 --- a/tb/rqe_tb.sv
 +++ b/tb/rqe_tb.sv
-@@ -117,6 +117,7 @@
+@@ -105,6 +105,7 @@
+     int words_loaded;
+     longint load_start_cycle;
+     longint loaded_cycle;
++    realtime loaded_time;
+     bit committed;
+     realtime commit_start;
+     realtime first_out_time;
+@@ -117,6 +118,7 @@
      int block;
      bit last;
      bit is_release;
@@ -226,24 +243,34 @@
    } request_t;
  
    typedef struct {
-@@ -157,6 +158,16 @@
+@@ -157,6 +159,18 @@
    int epoch_base = 0;
    int ended_upto = 0;
  
-+  // Expected STATUS bit 21. Every run but order keeps ORDER_CLEAR. ORDER_WATCH follows one
-+  // buffer that the order run ends out of load order, until a read must show the bit.
-+  typedef enum {ORDER_CLEAR, ORDER_WATCH, ORDER_SET} order_expect_t;
++  // Expected STATUS bit 21. Every run but order keeps ORDER_CLEAR. ORDER_WATCH follows the
++  // block that the order run ends out of load order, until a read must show the bit, and
++  // ORDER_RESET waits after rst_n for the first read that must show it cleared.
++  typedef enum {ORDER_CLEAR, ORDER_WATCH, ORDER_SET, ORDER_RESET} order_expect_t;
 +  order_expect_t order_expect = ORDER_CLEAR;
 +  int order_buffer = 0;
-+  bit order_seen_loaded = 1'b0;
++  int order_block = 0;
 +  bit order_accepted = 1'b0;
 +  realtime order_accept_time = 0;
 +  int order_reads_set = 0;
++  realtime rst_high_since = 0;
 +
    int sym_gap_pct = 0;
    int req_gap_pct = 0;
    int rep_ready_pct = 100;
-@@ -516,6 +527,13 @@
+@@ -502,6 +516,7 @@
+       blocks[b].words_loaded = n;
+       if (n == total) begin
+         blocks[b].loaded_cycle = cycle;
++        blocks[b].loaded_time = $realtime;
+         void'(sym_blocks.pop_front());
+         active = 1'b0;
+       end
+@@ -516,6 +531,13 @@
        else fail($sformatf("bench: request for block %0d of an earlier reset", r.block));
      assert (rel >= ended_upto && rel <= ended_upto + 1)
        else fail($sformatf("bench: request for block %0d while block %0d is the oldest not ended", rel, ended_upto));
@@ -257,7 +284,7 @@
      if (r.last || r.is_release) begin
        assert (rel == ended_upto)
          else fail($sformatf("bench: block %0d ended before block %0d, out of load order", rel, ended_upto));
-@@ -550,6 +568,10 @@
+@@ -550,6 +572,10 @@
    function automatic void on_request(request_t r);
      expect_t e;
      requests_sent++;
@@ -268,18 +295,28 @@
      if (r.is_release)
        return;
      e.esi = r.esi;
-@@ -809,11 +831,48 @@
+@@ -809,11 +835,77 @@
      reg_busy = 1'b0;
    endtask
  
-+  // STATUS bit 21 on every read that succeeds. The bit is set at the edge where the watched
-+  // buffer shows ended, so a read that shows it loaded and not ended must see 0, and one that
-+  // shows it ended must see 1. Once it shows free after it was seen loaded, the first read made
-+  // after the offending request was accepted must see 1. Other reads may see either.
-+  function automatic void check_order_bit(bit [31:0] status, realtime started);
++  // Edge events here, because Verilator runs a block on @(rst_n) as combinational logic
++  always @(posedge rst_n)
++    rst_high_since = $realtime;
++
++  always @(negedge rst_n)
++    rst_high_since = 1.0e12;
++
++  // STATUS bit 21 on every read that succeeds. While a block is watched, the bit must be 0 in
++  // a read acknowledged before the block's end could have left the head, and in one that shows
++  // its buffer loading or loaded and not ended. A read started after the block's last word was
++  // accepted that shows the buffer ended, or free once the end was accepted too, must show 1.
++  function automatic void check_order_bit(bit [31:0] status, realtime started, realtime acked);
 +    bit [1:0] state;
 +    bit ended;
++    bit loaded;
++    bit end_possible;
 +    bit must_show;
++    realtime earliest_end;
 +    case (order_expect)
 +      ORDER_CLEAR: begin
 +        if (status[21])
@@ -290,16 +327,34 @@
 +          fail($sformatf("STATUS %h lost the order error before rst_n", status));
 +        order_reads_set++;
 +      end
++      ORDER_RESET: begin
++        // A read that starts sooner may still return values sampled before rst_n. The margin
++        // of 1 ps keeps a read that starts exactly on the fourth cycle from rounding out.
++        if (started > rst_high_since + 4.0 * REG_PERIOD_NS - 0.001) begin
++          if (status[21])
++            fail($sformatf("STATUS %h shows the order error after rst_n", status));
++          order_expect = ORDER_CLEAR;
++        end
++      end
 +      default: begin
 +        state = order_buffer == 0 ? status[1:0] : status[5:4];
 +        ended = order_buffer == 0 ? status[3] : status[7];
-+        must_show = ended || (order_accepted && started > order_accept_time && state == 2'd0 && order_seen_loaded);
++        loaded = blocks[order_block].loaded_cycle != 0;
++        earliest_end = blocks[order_block].loaded_time;
++        if (order_accept_time > earliest_end)
++          earliest_end = order_accept_time;
++        if (blocks[order_block].commit_start > earliest_end)
++          earliest_end = blocks[order_block].commit_start;
++        end_possible = order_accepted && loaded && blocks[order_block].committed && acked > earliest_end;
++        must_show = loaded && started > blocks[order_block].loaded_time
++                    && (ended || (state == 2'd0 && order_accepted && started > order_accept_time));
 +        if (must_show && !status[21])
 +          fail($sformatf("STATUS %h shows buffer %0d ended or free without the order error", status, order_buffer));
-+        if (!ended && state != 2'd0 && status[21])
++        if (status[21] && !end_possible)
++          fail($sformatf("STATUS %h shows the order error before block %0d could be ended", status,
++                         order_block - epoch_base));
++        if (status[21] && !ended && state != 2'd0)
 +          fail($sformatf("STATUS %h shows the order error before buffer %0d ended", status, order_buffer));
-+        if (state == 2'd2)
-+          order_seen_loaded = 1'b1;
 +        if (status[21]) begin
 +          order_expect = ORDER_SET;
 +          order_reads_set = 1;
@@ -314,10 +369,11 @@
      int epoch0;
      int waited;
 +    realtime started;
++    realtime acked;
      if (!locked)
        reg_lock();
      epoch0 = reg_epoch;
-@@ -826,6 +885,7 @@
+@@ -826,6 +918,7 @@
      reg_we = we;
      reg_addr = addr;
      reg_wdata = wdata;
@@ -325,16 +381,32 @@
      waited = 0;
      forever begin
        reg_sample();
-@@ -868,6 +928,8 @@
+@@ -837,6 +930,7 @@
+         break;
+       if (reg_ack === 1'b1) begin
+         done = 1'b1;
++        acked = $realtime;
+         rdata = reg_rdata;
+         err = reg_err;
+         break;
+@@ -868,6 +962,8 @@
          fail($sformatf("reg_rdata %h on a write or an error (addr %h)", rdata, addr));
        if (fast_host && reg_ack === 1'b0)
          fast_host_time = $realtime;
 +      if (!we && !err && addr == ADDR_STATUS)
-+        check_order_bit(rdata, started);
++        check_order_bit(rdata, started, acked);
      end
      if (!locked)
        reg_unlock();
-@@ -1083,6 +1145,17 @@
+@@ -1064,6 +1160,7 @@
+     blk.words_loaded = 0;
+     blk.load_start_cycle = 0;
+     blk.loaded_cycle = 0;
++    blk.loaded_time = 0;
+     blk.committed = 1'b0;
+     blk.commit_start = 0;
+     blk.first_out_time = 0;
+@@ -1083,6 +1180,17 @@
      r.block = b;
      r.last = last;
      r.is_release = is_release;
@@ -352,16 +424,17 @@
      req_q.push_back(r);
    endfunction
  
-@@ -1186,6 +1259,8 @@
+@@ -1186,6 +1294,9 @@
    // Resets
    task automatic main_reset_assert();
      rst_n = 1'b0;
-+    order_expect = ORDER_CLEAR;
++    if (order_expect != ORDER_CLEAR)
++      order_expect = ORDER_RESET;
 +    order_accepted = 1'b0;
      main_epoch++;
      epoch_base = blocks.size();
      ended_upto = 0;
-@@ -1880,6 +1955,10 @@
+@@ -1880,6 +1991,10 @@
  
    task automatic run_reset_main();
      load_vtabs();
@@ -372,7 +445,7 @@
  
      // Mid-traffic at two phases, with transfers across the falling edge
      main_reset_in_traffic(0.3);
-@@ -2219,6 +2298,218 @@
+@@ -2219,6 +2334,236 @@
      wait_drained();
    endtask
  
@@ -467,14 +540,86 @@
 +      fail("bench: symbol counts of S and U are off");
 +  endtask
 +
++  // Watch the end of block b, which the order run sends out of load order
++  function automatic void order_watch(int b);
++    order_expect = ORDER_WATCH;
++    order_buffer = blocks[b].buffer;
++    order_block = b;
++    order_accepted = 1'b0;
++  endfunction
++
++  // The first read that shows the buffer ended or free must show the bit
++  task automatic order_wait_set();
++    bit [31:0] status;
++    int reads;
++    reads = 0;
++    while (order_expect != ORDER_SET && reads < 20) begin
++      read_status(status);
++      reads++;
++    end
++    if (order_expect != ORDER_SET)
++      fail($sformatf("STATUS %h: no read showed buffer %0d ended or free", status, order_buffer));
++  endtask
++
++  // After an out-of-order end: the next block waits, both resets fall, and rst_n clears the bit
++  task automatic order_after_set(int older, bit older_committed, string what);
++    int waiting;
++    bit [31:0] status;
++
++    // The block after them waits for the older block's buffer
++    waiting = new_block(blocks[older].cfg);
++    wait_cycles(200);
++    if (blocks[waiting].words_loaded != 0)
++      fail("a block loaded into the buffer that the older block holds");
++    for (int n = 0; n < 3; n++)
++      read_status(status);
++
++    // A committed older block still runs, so both resets then fall in its traffic
++    if (older_committed) begin
++      rep_ready_pct = 60;
++      for (int r = 0; r < 30; r++)
++        send_req(older, random_esi());
++      while (blocks[older].outputs < 3)
++        @(posedge clk);
++    end
++
++    // reg_rst_n alone keeps the bit
++    reg_lock();
++    reg_reset_assert();
++    #(RESET_NS);
++    reg_rst_n = 1'b1;
++    reg_unlock();
++    read_status(status);
++    if (order_reads_set < 5)
++      fail($sformatf("only %0d STATUS reads checked the order error before rst_n", order_reads_set));
++    $display("order: buffer %0d ended by %s ahead of the %s older block, bit 21 on %0d reads", order_buffer, what,
++             older_committed ? "committed" : "uncommitted", order_reads_set);
++
++    // rst_n clears it. A read that starts within four reg_clk cycles of the rise may end with
++    // reg_err or show the old value, so only a later one counts.
++    if (older_committed && expq.size() == 0)
++      fail("bench: the older block's traffic ended before rst_n");
++    reg_lock();
++    main_reset_assert();
++    #(RESET_NS);
++    main_reset_release();
++    check_status_after_main_reset();
++    reg_unlock();
++    wait_until(rst_high_since + 4.0 * REG_PERIOD_NS);
++    read_status(status);
++    if (order_expect != ORDER_CLEAR)
++      fail($sformatf("no STATUS read after rst_n checked that the order error cleared (rst_n high since %0t)",
++                     rst_high_since));
++    rep_ready_pct = 100;
++    wait_cycles(20);
++  endtask
++
 +  // One block ended ahead of the older block in the other buffer, then rst_n. With lead set, a
 +  // block first goes through buffer 0 and ends in load order while the older block is loaded, so
 +  // the offending block is the next one in buffer 0.
 +  task automatic order_case(bit by_release, bit older_committed, bit lead);
 +    int older;
 +    int newer;
-+    int waiting;
-+    int reads;
 +    bit [31:0] status;
 +    cfg_t c;
 +    c = cfg_kp10();
@@ -503,13 +648,8 @@
 +      fail($sformatf("STATUS %h: the next block should load into buffer %0d", status, blocks[older].buffer));
 +
 +    // The newer block's end is accepted before its commit, so it waits at the head
-+    order_expect = ORDER_WATCH;
-+    order_buffer = blocks[newer].buffer;
-+    order_seen_loaded = 1'b0;
-+    order_accepted = 1'b0;
++    order_watch(newer);
 +    read_status(status);
-+    if (!order_seen_loaded)
-+      fail($sformatf("STATUS %h: buffer %0d not seen loaded", status, order_buffer));
 +    if (!by_release)
 +      for (int r = 0; r < 2; r++)
 +        send_req(newer, random_esi());
@@ -518,58 +658,9 @@
 +    wait_cycles(20);
 +    read_status(status);
 +    commit_block(newer);
-+
-+    // The first read that shows the buffer ended or free must show the bit
-+    reads = 0;
-+    while (order_expect != ORDER_SET && reads < 20) begin
-+      read_status(status);
-+      reads++;
-+    end
-+    if (order_expect != ORDER_SET)
-+      fail($sformatf("STATUS %h: no read showed buffer %0d ended or free", status, order_buffer));
++    order_wait_set();
 +    wait_drained();
-+
-+    // The block after them waits for the older block's buffer
-+    waiting = new_block(c);
-+    wait_cycles(200);
-+    if (blocks[waiting].words_loaded != 0)
-+      fail("a block loaded into the buffer that the older block holds");
-+    for (int n = 0; n < 3; n++)
-+      read_status(status);
-+
-+    // A committed older block still runs, so both resets then fall in its traffic
-+    if (older_committed) begin
-+      rep_ready_pct = 60;
-+      for (int r = 0; r < 30; r++)
-+        send_req(older, random_esi());
-+      while (blocks[older].outputs < 3)
-+        @(posedge clk);
-+    end
-+
-+    // reg_rst_n alone keeps the bit
-+    reg_lock();
-+    reg_reset_assert();
-+    #(RESET_NS);
-+    reg_rst_n = 1'b1;
-+    reg_unlock();
-+    read_status(status);
-+    if (order_reads_set < 5)
-+      fail($sformatf("only %0d STATUS reads checked the order error before rst_n", order_reads_set));
-+    $display("order: buffer %0d ended by %s ahead of the %s older block, bit 21 on %0d reads",
-+             order_buffer, by_release ? "a release" : "a last request", older_committed ? "committed" : "uncommitted",
-+             order_reads_set);
-+
-+    // rst_n clears it, on the first read that succeeds
-+    if (older_committed && expq.size() == 0)
-+      fail("bench: the older block's traffic ended before rst_n");
-+    reg_lock();
-+    main_reset_assert();
-+    #(RESET_NS);
-+    main_reset_release();
-+    check_status_after_main_reset();
-+    reg_unlock();
-+    rep_ready_pct = 100;
-+    wait_cycles(20);
++    order_after_set(older, older_committed, by_release ? "a release" : "a last request");
 +  endtask
 +
 +  task automatic run_order();
@@ -591,7 +682,7 @@
    task automatic run_random();
      cfg_t table_cfg [$];
      int prev;
-@@ -2316,6 +2607,7 @@
+@@ -2316,6 +2661,7 @@
        "vtab": run_vtab();
        "regs": run_regs();
        "reset_main": run_reset_main();
@@ -599,7 +690,7 @@
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();
        "random": run_random();
-@@ -2323,6 +2615,12 @@
+@@ -2323,6 +2669,12 @@
      endcase
      wait_drained();
      wait_cycles(60);
