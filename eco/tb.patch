@@ -29,7 +29,7 @@
  
  Uncertain outcomes are accepted exactly as the interface specification allows
  them:
-@@ -164,6 +184,20 @@
+@@ -164,6 +184,27 @@
         read in the first ``reg_clk`` cycle after. Then ``rst_n`` for 32 ns in
         each of 14 ``reg_clk`` cycles of a crossing V-table write and of a
         crossing commit.
@@ -46,11 +46,18 @@
 +       accepted before its block is committed, and STATUS is read before and
 +       after the commit, after ``reg_rst_n`` alone and after ``rst_n``. With
 +       the older block committed, its requests run and both resets fall in its
-+       traffic. Then the whole ``reset_main`` sequence.
++       traffic. Then three cases with a release or last request for buffer 0
++       that is meant for the next block there. It is sent while the earlier
++       block in buffer 0 is ended and holds twenty symbols behind the stalled
++       output, and STATUS shows buffer 0 ended and then free, with bit 21 at 0,
++       while it waits. With the block in buffer 1 released first the end is in
++       load order. With that block committed and left open, the end is out of
++       order once the next block loads and the request leaves the head, by a
++       release and by a last request. Then the whole ``reset_main`` sequence.
     * - ``reset_reg``
       - R4, R17
       - ``reg_rst_n`` for 32 ns under traffic during a crossing write, with a
-@@ -186,6 +220,12 @@
+@@ -186,6 +227,12 @@
  The target ``sim-random-start`` runs the three reset runs again with the
  design in two states from three random starting states.
  
@@ -63,7 +70,7 @@
  The host normally samples ``reg_ack`` on the rising edge and answers at the
  falling edge. The fast host samples it half a cycle after the block's edge and
  answers at once, as a host whose ``reg_req`` follows ``reg_ack`` within the
-@@ -277,6 +317,89 @@
+@@ -277,6 +324,89 @@
  assertion fired on a copy of the bench whose workload never ended its first
  block.
  
@@ -153,7 +160,7 @@
  Coverage
  ========
  
-@@ -294,6 +417,9 @@
+@@ -294,6 +424,9 @@
     * - now
       - 100% (899)
       - 100% (403)
@@ -163,7 +170,7 @@
  
  The five branches that were missed were the ``test_mode`` side of the four
  reset selects in ``rqe_top`` and the wait in the register port for the
-@@ -330,6 +456,22 @@
+@@ -330,6 +463,22 @@
       - 28 of 30
       - 19 of 20
       - 7, 29, 90
@@ -186,7 +193,7 @@
  
  Survivor 30 of the first draw stuck bit 1 of v at 0 in one compare of the
  degree table. The V tables from ``vtab.hex`` never put v within a few units of
-@@ -340,6 +482,15 @@
+@@ -340,6 +489,15 @@
  Mutant 95 of the first row is the same change as 96, renumbered by the RTL
  change in between.
  
@@ -202,7 +209,7 @@
  Surviving mutants
  -----------------
  
-@@ -367,6 +518,12 @@
+@@ -367,6 +525,12 @@
    never picked. The block then works with six slots. Data, order and latency
    are unchanged, and ``workload`` gives 257.2 Gb/s, above the 247 Gb/s target.
    Nothing at the pins gives the number of slots.
@@ -215,8 +222,16 @@
  * 90 (``--seed 2``), the register port's main side leaving the V-table state
    without waiting for the tuple generator's ready. The access itself is still
    held until the generator takes it, one cycle later at most, so only the
-@@ -389,3 +546,9 @@
-   ended for too short a time to catch with a register read.
+@@ -385,7 +549,15 @@
+   symbol in the output register may already have left the count. Requests
+   between the queue head and the reorder buffer show in neither field, so the
+   bench checks only that the two fields do not exceed the accepted requests.
+-* The ended flags of STATUS are checked only when they must be 0. A buffer is
+-  ended for too short a time to catch with a register read.
++* Outside the ``order`` run, the ended flags of STATUS are checked only when
++  they must be 0, because a buffer is ended for too short a time to catch
++  with a register read. The ``order`` run holds the output so that buffer 0
++  stays ended while it reads.
  * Every block, including one that is only released, is committed before its
    requests, because a release waits for the commit as well.
 +* In the order error rule, a read is made after an acceptance when its
@@ -445,7 +460,7 @@
  
      // Mid-traffic at two phases, with transfers across the falling edge
      main_reset_in_traffic(0.3);
-@@ -2219,6 +2334,236 @@
+@@ -2219,6 +2334,321 @@
      wait_drained();
    endtask
  
@@ -663,6 +678,88 @@
 +    order_after_set(older, older_committed, by_release ? "a release" : "a last request");
 +  endtask
 +
++  // Reads STATUS until buffer 0 shows the given state and ended flag
++  task automatic read_status_buffer0(bit [1:0] state, bit ended, string what);
++    bit [31:0] status;
++    for (int tries = 0; tries < 20; tries++) begin
++      read_status(status);
++      if (status[1:0] == state && status[3] == ended)
++        return;
++    end
++    fail($sformatf("STATUS %h: buffer 0 never shown %s", status, what));
++  endtask
++
++  // A release or last request for buffer 0 meant for the next block there, sent while the
++  // earlier block in buffer 0 is ended and its symbols are held at the output. Reads that show
++  // buffer 0 ended and then free come before the request can leave the head. With in_order set
++  // the block in buffer 1 is released first. Otherwise it stays loaded and committed, so the end
++  // is out of order once the next block loads and the request leaves the head.
++  task automatic order_next_block(bit by_release, bit in_order);
++    int earlier;
++    int older;
++    int next;
++    bit [31:0] status;
++    cfg_t c;
++    c = cfg_kp10();
++    earlier = new_block(c);
++    older = new_block(c);
++    commit_block(earlier);
++    commit_block(older);
++    wait_loaded(older);
++    read_status_loaded(0, 1, status);
++
++    // The earlier block ends in load order by a release. Its twenty symbols fill the reorder
++    // buffer with the output held, so the last ones stay outstanding and buffer 0 stays ended.
++    rep_stall = 1'b1;
++    for (int r = 0; r < 20; r++)
++      send_req(earlier, random_esi());
++    send_req(earlier, 0, 1'b1, 1'b1);
++    read_status_buffer0(2'd2, 1'b1, "ended with symbols held");
++    if (in_order)
++      send_req(older, 0, 1'b1, 1'b1);
++
++    // The next block's load is held back, so that buffer 0 shows free before it loads
++    sym_gap_pct = 100;
++    next = new_block(c);
++    if (!in_order)
++      order_watch(next);
++    if (!by_release)
++      for (int r = 0; r < 2; r++)
++        send_req(next, random_esi());
++    if (in_order)
++      send_req(next, random_esi(), 1'b1, by_release);
++    else
++      send_out_of_order_end(next, by_release);
++    wait_requests_taken();
++    for (int n = 0; n < 3; n++)
++      read_status_buffer0(2'd2, 1'b1, "ended while the request waits");
++
++    // The earlier block drains and frees buffer 0, then the next block loads
++    rep_stall = 1'b0;
++    while (blocks[earlier].outputs < 20)
++      @(posedge clk);
++    read_status_buffer0(2'd0, 1'b0, "free after the earlier block drained");
++    read_status(status);
++    sym_gap_pct = 0;
++    wait_loaded(next);
++    read_status_buffer0(2'd2, 1'b0, "loaded with the next block");
++    commit_block(next);
++
++    if (in_order) begin
++      for (int n = 0; n < 3; n++)
++        read_status(status);
++      wait_drained();
++      wait_cycles(20);
++      read_status(status);
++      if (status[8:0] != 9'h100)
++        fail($sformatf("STATUS %h after the next block in buffer 0, expected both buffers free and buffer 1 next", status));
++      return;
++    end
++    order_wait_set();
++    wait_drained();
++    order_after_set(older, 1'b1, by_release ? "a release sent for the next block" : "a last request sent for the next block");
++  endtask
++
 +  task automatic run_order();
 +    load_vtabs();
 +    auto_commit = 1'b0;
@@ -671,9 +768,12 @@
 +    order_case(1'b1, 1'b0, 1'b0);
 +    order_case(1'b0, 1'b0, 1'b1);
 +    order_case(1'b1, 1'b1, 1'b1);
++    order_next_block(1'b1, 1'b0);
++    order_next_block(1'b0, 1'b0);
++    order_next_block(1'b1, 1'b1);
 +    auto_commit = 1'b1;
 +    small_block_check(6);
-+    $display("order: four out-of-order ends, each cleared by rst_n, at %0t", $realtime);
++    $display("order: six out-of-order ends, each cleared by rst_n, at %0t", $realtime);
 +
 +    // The reset_main run, whose run-list entry this run takes over
 +    reset_main_sequence();
@@ -682,7 +782,7 @@
    task automatic run_random();
      cfg_t table_cfg [$];
      int prev;
-@@ -2316,6 +2661,7 @@
+@@ -2316,6 +2746,7 @@
        "vtab": run_vtab();
        "regs": run_regs();
        "reset_main": run_reset_main();
@@ -690,7 +790,7 @@
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();
        "random": run_random();
-@@ -2323,6 +2669,12 @@
+@@ -2323,6 +2754,12 @@
      endcase
      wait_drained();
      wait_cycles(60);
