@@ -129,6 +129,39 @@ open, and ``scripts/same_pins.py``, which ``make views`` now runs, finds its
 failed, as it must, on a copy of the abstract with ``clk`` moved by one
 track.
 
+The bench of release 1.1
+------------------------
+
+``eco/tb.patch`` adds the order run, which replaces ``reset_main`` in the
+ECO's run list and runs its whole sequence after its own cases, so the bench
+keeps twelve runs. The order run ends blocks out of load order by a last
+request and by a release, with the older block committed and not, in both
+buffers. It also ends blocks in order while the other buffer is loading, free,
+or ended but not freed, and it sends a release and a last request meant for
+the next block in a buffer while the earlier block there drains (review case
+T1). Every STATUS read of every run checks bit 21. The sign-off command's
+function checks of the ECO's configuration with that bench gave:
+
+========================  =====================================================
+Check                     Result
+========================  =====================================================
+bench                     12 runs passing, 5.2 s together in Verilator
+coverage                  904 of 904 lines and 406 of 406 branches
+mutants, default draw     30 of 30, and 18 of 20 in control logic
+mutants, ``--seed 2``     28 of 30 and 19 of 20, the flag's other-buffer
+                          term inverted among those caught
+mutants, ``--seed 3``     29 of 30 and 20 of 20
+========================  =====================================================
+
+No surviving mutant touches the new logic. The survivors of the default draw
+and of ``--seed 2`` are those that the release 1.0 bench notes explain, or the
+same change. The one of ``--seed 3`` inverts the clock of a reorder buffer tag
+gate, which we believe changes nothing at the pins, by reading the RTL only.
+Copies of the RTL patch whose flag never sets, sets on in-order ends, ignores
+whether the older block is ended, or is judged when the request is accepted
+rather than when it leaves the head, each fail the order run or others, and
+the release 1.0 bench passes every one of them.
+
 Without a metal-only ECO
 ------------------------
 
@@ -148,8 +181,11 @@ What failed or was not checked
   bench, coverage and mutants were those of the release 1.0 bench on the
   patched RTL: 12 runs passing, 99.78% of lines and 99.75% of branches (the
   flag's set branch unreached), and mutants 30 of 30 and 18 of 20. The bench
-  with the order run is checked by the function checks of the same
-  configuration and by the release run.
+  with the order run was checked by the function checks above and by the
+  release run. Its figures for the record (throughput, first word, power)
+  come from runs that the patch leaves as they were.
+* The bench does not sweep the fall of ``rst_n`` across a crossing read
+  (review case T4), which only the review's own simulations did.
 * Chain 2 now holds 1,107 flops and its ``scan_out`` gives ``scan_in``
   inverted, because the new flop adds one inversion and the chain's end was
   left as it was. The chain list and the shift test follow, and the
