@@ -41,7 +41,7 @@ make applies the patches to a copy of ``rtl/`` and ``tb/`` in
 script. The synthesized netlist differs from release 1.0's in hundreds of
 places that do not matter, because synthesis makes other choices in logic
 that did not change, so the two are compared by function. ``cones.py``
-simulates release 1.0's routed netlist and the new netlist over 4,096 random
+simulates release 1.0's routed netlist and the new netlist over 8,192 random
 patterns from the same register, port and macro values, and compares every
 register input, clock gate enable, macro input and output port. Only two
 differ: the data input of the STATUS read register for bit 21, and the new

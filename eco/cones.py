@@ -14,11 +14,12 @@ patched RTL, so a wrong match shows there.
 import argparse
 import fnmatch
 import gzip
+import hashlib
 import random
 import re
 import sys
 
-PATTERN_BITS = 4096
+PATTERN_BITS = 8192
 MASK = (1 << PATTERN_BITS) - 1
 
 # Pins of sequential cells that start or end a cone
@@ -220,7 +221,7 @@ class Netlist:
                 name, pin = self.drivers[current]
                 master, pins = self.instances[name]
                 cell = self.cells[master]
-                pending = [pins[p] for p in cell["inputs"] if p in pins and pins[p] not in values]
+                pending = [pins[p] for p in sorted(cell["inputs"]) if p in pins and pins[p] not in values]
                 if state.get(current) == "open" or not pending:
                     inputs = {p: values[pins[p]] for p in cell["inputs"] if p in pins}
                     inputs["MASK"] = MASK
@@ -285,15 +286,17 @@ def main():
     routed = Netlist(arguments.routed, cells)
     target = Netlist(arguments.target, cells)
 
-    generator = random.Random(arguments.seed)
     leaf_words = {}
 
+    # Each leaf's patterns follow from its name and the seed alone, so they do
+    # not depend on the order in which the simulation reaches the leaves.
     def leaf_values(key):
         # The scan inputs of the routed netlist are held at 0, as in functional mode.
         if key[0] == "port" and (key[1] == "scan_en" or key[1] == "test_mode"):
             return 0
         if key not in leaf_words:
-            leaf_words[key] = generator.getrandbits(PATTERN_BITS)
+            digest = hashlib.sha256(f"{arguments.seed} {' '.join(key)}".encode()).digest()
+            leaf_words[key] = random.Random(digest).getrandbits(PATTERN_BITS)
         return leaf_words[key]
 
     routed_points = routed.endpoints()
@@ -320,7 +323,8 @@ def main():
             unmatched.append(key)
 
     # Routed nets by their values, for reuse. Nets that are nearly constant
-    # over the patterns are left out, since a rare value says little.
+    # over the patterns (under 1 in 256 of either value) are left out, since
+    # a rare value says little.
     # Nets on the clock tree or the scan path, and those of delay cells, are not
     # taken, so the new logic hangs on the functional wiring.
     shunned = set()
@@ -338,7 +342,7 @@ def main():
             routed.visit(net)
             value = routed.values[net]
             ones = bin(value).count("1")
-            if ones < PATTERN_BITS // 32 or ones > PATTERN_BITS - PATTERN_BITS // 32:
+            if ones < PATTERN_BITS // 256 or ones > PATTERN_BITS - PATTERN_BITS // 256:
                 continue
             key = routed.leaf_key(net)
             if key is not None and key[0] == "port" and net in ("scan_en", "test_mode"):
@@ -386,7 +390,7 @@ def main():
                 continue
             copy_driven.add(current)
             copy_cells[name] = (master, pins)
-            stack.extend(pins[p] for p in target.cells[master]["inputs"] if p in pins)
+            stack.extend(pins[p] for p in sorted(target.cells[master]["inputs"]) if p in pins)
 
     copy_driven = set()
     for key, reason in changed:
