@@ -10,9 +10,9 @@ what the chip has to provide and what it gets.
 
 These notes describe release 1.1. It is release 1.0 (route 09, the layout of
 commit ``7af4d1d``) with one ECO that adds the order error, STATUS bit 21, and
-changes nothing else at the ports. The ECO placed 16 new cells and removed one
+changes nothing else at the ports. The ECO placed 14 new cells and removed one
 on route 09's routed database, kept every other cell and every pin where it
-was, and routed 66 nets again (run record ECO 01). The figures come from that
+was, and routed 60 nets again (run record ECO 01). The figures come from that
 layout or from sign-off ECO 01, its whole sign-off run, and each table names
 its run. Where release 1.1 and release 1.0 differ, the difference is small,
 and release 1.0's notes stay in the history at commit ``a4a2ea9``.
@@ -776,6 +776,6 @@ analysis sees what a heavier load costs.
      - 541.9
      - 510.4
    * - ``reg_clk`` minimum period
-     - 804.8
-     - 578.3
-     - 455.7
+     - 804.7
+     - 578.2
+     - 455.6

@@ -6,8 +6,11 @@ section Order error), as an ECO on route 09, the routed database of release
 1.0. The RTL change is ``eco/rtl.patch``: one flag register in the symbol load
 unit and its read in STATUS. ``rtl/``, ``tb/`` and the flow stayed as they
 were, and ``make layout`` still gives route 09's DEF (sha256
-``f078a998...``). The ECO's layout is the DEF with sha256 ``4d296c64...``,
-built by the stages of commit ``382fca2``.
+``f078a998...``). The sign-off run of this record read the ECO's first layout,
+built by the stages of commit ``382fca2``. A CI rehearsal then showed that the
+cone search did not repeat exactly, and the fixed search of commit
+``f18be3f`` gives the release layout, which has two gates fewer (see
+Repeatability). Release 02 signs that layout off.
 
 Changed logic
 -------------
@@ -15,30 +18,30 @@ Changed logic
 The patched RTL synthesizes to 87,338 cells against release 1.0's 86,701,
 and the two netlists differ in many places where the logic did not change,
 so the changed cones were found by function. ``eco/cones.py`` simulated
-route 09's netlist and the patched netlist over 4,096 random patterns and
+route 09's netlist and the patched netlist over 8,192 random patterns and
 compared all 17,571 common endpoints::
 
     changed 2
       differs input u_regs.response_rdata[21]$_DFFE_PP_ D
       new input u_sym_load.order_error$_DFFE_PP_ D
     routed endpoints without a target 0
-    cells copied 16 registers 1
-    routed nets reused 25
+    cells copied 14 registers 1
+    routed nets reused 23
 
 The flag's set logic took 10 gates and the register. The read of bit 21 took
-5 gates in place of the one (``_143344_``, an AO332) that formed the bit from
-COUNT and the V-table data with a constant 0 for STATUS. The 25 reused nets
+3 gates in place of the one (``_143344_``, an AO332) that formed the bit from
+COUNT and the V-table data with a constant 0 for STATUS. The 23 reused nets
 are route 09's own nets with the same values as the new netlist's, such as
 the queue head's decode, so the new logic hangs on existing wiring rather than
 on copies of it.
 
-The edit stage placed the 16 cells with every other cell locked, hung the
-register on the nearest main-tree leaf (``clknet_leaf_110_clk``, 2.6 um from
+The edit stage placed the 14 cells with every other cell locked, hung the
+register on the nearest main-tree leaf (``clknet_leaf_107_clk``, 3.8 um from
 its driver), put it into scan chain 2 just ahead of the nearest flop on that
-leaf, and swept the one dead gate. Detailed routing of the 48 nets whose pins
+leaf, and swept the one dead gate. Detailed routing of the 44 nets whose pins
 changed took 15 s with no violation, and the whole ECO from the release
 database to the final report under a minute of layout time. Our equivalence
-check proved the ECO's netlist equal to the patched RTL in 17 s.
+check proved the ECO's netlist equal to the patched RTL in under 20 s.
 
 .. image:: eco-01-cells.png
    :width: 480
@@ -50,7 +53,8 @@ Sign-off ECO 01
 ---------------
 
 The whole sign-off of ``signoff/rqe_top_eco1.toml`` with ``--record``, in both
-modes at SS, TT and FF, ran with four jobs for 72 minutes and gave::
+modes at SS, TT and FF, ran on the first layout (16 cells added) with four
+jobs for 72 minutes and gave::
 
     PASS  frozen       5 of 5 items passed
     PASS  goals        11 of 11 items passed
@@ -74,35 +78,38 @@ DRC markers outside the stock classes  0                0
 =====================================  ===============  ===============
 
 The frozen check against release 1.0's DEF kept pins, pin order, outline and
-placement, with ``_143344_`` the only exception. Its figures and the ECO's
-own goals:
+placement, with ``_143344_`` the only exception. Its figures on the first
+layout and on the release layout (``--only frozen,goals``), and the ECO's own
+goals:
 
-==============  ========  =====  =====================================================
-Figure          Measured  Bound  Derivation
-==============  ========  =====  =====================================================
-cells added     16        20     1 register, at most 12 gates for the flag's next
-                                 state (a function of 17 register bits, at least 4
-                                 gates of up to five inputs), at most 6 for bit 21's
-                                 read, and room for one hold buffer
-cells removed   1         1      bit 21's old read, one gate in route 09
-cells resized   0         0      every start cell is locked
-cells moved     0         0      every start cell is locked
-nets rerouted   66        80     the 48 nets whose pins changed, and up to two thirds
-                                 as many again that the router rips up beside them
-                                 (18 here)
-==============  ========  =====  =====================================================
+==============  ========  ========  =====  ============================================
+Figure          first     release   Bound  Derivation
+==============  ========  ========  =====  ============================================
+cells added     16        14        20     1 register, at most 12 gates for the flag's
+                                           next state (a function of 17 register bits,
+                                           at least 4 gates of up to five inputs), at
+                                           most 6 for bit 21's read, and room for one
+                                           hold buffer
+cells removed   1         1         1      bit 21's old read, one gate in route 09
+cells resized   0         0         0      every start cell is locked
+cells moved     0         0         0      every start cell is locked
+nets rerouted   66        60        80     the nets whose pins changed (48 and 44),
+                                           and up to two thirds as many again that the
+                                           router rips up beside them (18 and 16 here)
+==============  ========  ========  =====  ============================================
 
 Setup by group
 --------------
 
 ``scripts/setup_groups.tcl`` on each final database with its SS parasitics,
-worst of 20 paths in ps. Only the port groups moved, by the 0.3 ps that the
-new sink added to the mean clock arrival from which port budgets count.
+worst of 20 paths in ps, on the release layout. Only the port groups moved,
+by the 0.3 ps that the new sink added to the mean clock arrival from which
+port budgets count.
 
 ==============  ===========  ===========
 Group           release 1.0  release 1.1
 ==============  ===========  ===========
-west ports      +41.0        +40.4
+west ports      +41.0        +40.5
 east ports      +27.1        +26.8
 bank to slot    +65.2        +65.2
 pick loop       +47.5        +47.5
@@ -112,7 +119,22 @@ all paths       +24.4        +24.4
 ==============  ===========  ===========
 
 The new paths have room. On the global routes the flag's worst input path had
-+115.5 ps at SS and the worst hold on a new path +26.0 ps.
++123.0 ps at SS and the worst hold on a new path +25.8 ps.
+
+Repeatability
+-------------
+
+The first CI rehearsal of the ECO copied 17 cells where our build had copied
+16, from the same release database. The cone search drew each leaf's random
+patterns in the order in which the simulation reached the leaves, and that
+order followed Python's string hashing, which changes from run to run. With
+other patterns, a net whose values are rarely 1 fell on the other side of the
+filter that keeps nearly constant nets out, and a gate was copied instead of
+matched. Each leaf's patterns now follow from its name and the seed, the
+search uses 8,192 patterns, and nets are kept down to 1 in 256 of either
+value. It then gives the same 13 gates and register for seeds 1, 2 and 6330
+and for any hash seed, and the release layout is built that way. Both
+layouts were proved equal to the patched RTL.
 
 Own checks and rules
 --------------------
