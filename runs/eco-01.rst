@@ -136,6 +136,14 @@ value. It then gives the same 13 gates and register for seeds 1, 2 and 6330
 and for any hash seed, and the release layout is built that way. Both
 layouts were proved equal to the patched RTL.
 
+The second CI rehearsal, ``.ci/run`` on a clean clone of commit ``dcf007f``
+with an empty home folder, passed in 1,409 s (23.5 minutes), with a whole
+sign-off running beside it. Its ECO gave the same final DEF as our build and
+as release 02's (sha256 ``84e50954...``), and its ECO stages took 6 s to edit,
+11 s to route and 12 s to finish. The ECO's part of CI is the function checks
+of its configuration (about 7 minutes, mostly mutants), the patched RTL's
+synthesis, the ECO through detailed routing, and the equivalence check.
+
 Own checks and rules
 --------------------
 
