@@ -13,16 +13,16 @@ commit ``7af4d1d``) with one ECO that adds the order error, STATUS bit 21, and
 changes nothing else at the ports. The ECO placed 14 new cells and removed one
 on route 09's routed database, kept every other cell and every pin where it
 was, and routed 60 nets again (run record ECO 01). The figures come from that
-layout or from sign-off ECO 01, its whole sign-off run, and each table names
-its run. Where release 1.1 and release 1.0 differ, the difference is small,
+layout, or from its sign-off in release 02, the run of ``make signoff`` on a
+clean checkout of commit ``f18be3f``, and each table names its run. Where release 1.1 and release 1.0 differ, the difference is small,
 and release 1.0's notes stay in the history at commit ``a4a2ea9``.
 
 The outline was fixed at RTL freeze and stays the same in every layout.
-Sign-off ECO 01 passed every check of the sign-off command. Its DRC read 130
+Release 02 passed every check of the sign-off command. Its DRC read 130
 of the die's 648 windows, as the command does by default, and its LVS traced
 the metal and vias to the cells' pins, because the kit has no LVS deck.
 
-.. list-table:: Worst slack (sign-off ECO 01, extracted parasitics)
+.. list-table:: Worst slack (release 02, extracted parasitics)
    :header-rows: 1
 
    * - Check
@@ -256,7 +256,7 @@ takes the share in the table, and the chip's own drop must stay within what is
 left. With bumps elsewhere these figures no longer hold, and we then run the
 analysis again with the chip's bump map.
 
-.. list-table:: Static IR drop (sign-off ECO 01, at TT, 206.1 mW on the workload run)
+.. list-table:: Static IR drop (release 02, at TT, 206.1 mW on the workload run)
    :header-rows: 1
    :widths: 10 20 30 18 22
 
@@ -295,14 +295,14 @@ branches to meet the latest one, which belongs to a bank's read gate whose
 registers straddle the bank row. The design plan describes the tree in its
 section Clocking. The skew is 35.2 ps at SS and about 30 ps at TT and FF, SRAM
 pins included, and the slew at the register clock pins is at most 36.5 ps at
-TT (sign-off ECO 01).
+TT (release 02).
 
 The table gives the insertion delay from each pin to the register clock pins,
 with extracted parasitics. Each register counts at the mean of its early and
 late arrival, with the constraints' input driver on the clock pin. The shift
 mode gives exactly the same figures, since the trees are the same.
 
-.. list-table:: Insertion delay in ps, functional and shift mode (release 1.1, clock reports; port registers from sign-off ECO 01)
+.. list-table:: Insertion delay in ps, functional and shift mode (release 1.1, clock reports; port registers from release 02)
    :header-rows: 1
    :widths: 11 8 10 10 10 10 18 23
 
@@ -642,7 +642,7 @@ every corner with a 10% derate on its delays. Every figure that rests on a
 macro's timing or power is therefore an estimate. The table lists those in
 these notes.
 
-.. list-table:: Figures that rest on the typical macro views (release 1.1 and sign-off ECO 01)
+.. list-table:: Figures that rest on the typical macro views (release 1.1 and release 02)
    :header-rows: 1
    :widths: 36 26 38
 
@@ -655,10 +655,10 @@ these notes.
        setup time comes from its typical view. The worst path of the flow,
        inside the tuple generator, has +24.4 ps.
    * - power on the workload run at TT
-     - 206.1 mW (sign-off ECO 01)
+     - 206.1 mW (release 02)
      - The macros' power, 181.8 mW of the total.
    * - static IR drop
-     - 2.58% on VDD, 2.35% on VSS (sign-off ECO 01)
+     - 2.58% on VDD, 2.35% on VSS (release 02)
      - The same power.
 
 The kit ships no simulation model that matches the 64x28 SRAM or the 64x64

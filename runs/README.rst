@@ -267,7 +267,7 @@ database.
      - as route 09
      - as route 09
    * - ``eco-01``
-     - release 1.1 ECO on route 09, routed, GDS and views; whole sign-off with the record, SIGNOFF PASS
+     - release 1.1 ECO on route 09 (first layout, 16 cells added), routed, GDS and views; whole sign-off with the record, SIGNOFF PASS
      - +24.4 (flow), +27.6 (sign-off)
      - 0
      - +7.6 (FF, flow), +7.5 (FF, sign-off)
@@ -275,3 +275,12 @@ database.
      - 0, and 0 (deck)
      - 42,727
      - 122,058
+   * - ``release-02``
+     - make signoff with the release bars on a clean checkout of ``f18be3f``, both releases, the ECO's final layout (14 cells added), SIGNOFF PASS on both
+     - +27.7 and +27.6 (sign-off)
+     - 0
+     - +7.5 and +7.5 (FF, sign-off)
+     - as route 09, and not reported (incremental global route)
+     - 0 (deck), 0 (deck)
+     - 42,725 and 42,726
+     - 122,043 and 122,056
