@@ -13,8 +13,17 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(ECO_DIR)/src/sources.md5
 ECO_BENCH_TB := $(ECO_DIR)/src/tb/rqe_ref_pkg.sv $(ECO_DIR)/src/tb/rqe_tb.sv
 
-# Tool-specific stages. The ECO's come last, since they build on the others.
-include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk tools/*/*.mk))) tools/eco.mk
+# Release 1.2, the 1.55 GHz grade: release 1.1's function in a new layout
+GRADE_DIR := build/grade
+GRADE_CONFIG := signoff/rqe_top_grade.toml
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_RTL_FILES := $(sort $(wildcard grade/rtl/*.sv))
+GRADE_SOURCES := $(GRADE_DIR)/src/sources.md5
+GRADE_BENCH_TB := $(GRADE_DIR)/src/tb/rqe_ref_pkg.sv $(GRADE_DIR)/src/tb/rqe_tb.sv
+
+# Tool-specific stages. The ECO's and the grade's come last, since they build
+# on the others.
+include $(sort $(filter-out tools/eco.mk tools/grade.mk,$(wildcard tools/*.mk tools/*/*.mk))) tools/eco.mk tools/grade.mk
 
 .PHONY: all test check model-test signoff-function signoff-early-synth equivalence-final signoff
 
@@ -66,21 +75,44 @@ signoff: layout eco-layout
 $(ECO_SOURCES): $(ECO_DIR)/src/copied
 	@test -f $@
 
-$(ECO_DIR)/src/copied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst tb/models/*.sv)
-	rm -rf $(ECO_DIR)/patched && mkdir -p $(ECO_DIR)/patched $(ECO_DIR)/src
-	cp -r rtl tb $(ECO_DIR)/patched/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_DIR)/patched -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+# Copies the frozen RTL and bench into a folder with patches applied:
+# folder, patches, new RTL files that go beside the frozen ones
+define patched_sources
+	rm -rf $(1)/patched && mkdir -p $(1)/patched $(1)/src
+	cp -r rtl tb $(1)/patched/
+	$(if $(3),cp $(3) $(1)/patched/rtl/)
+	for patch in $(2); do \
+		patch -d $(1)/patched -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	cd $(ECO_DIR)/patched && for file in $$(find rtl tb -type f); do \
+	cd $(1)/patched && for file in $$(find rtl tb -type f); do \
 		cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
 	done
-	cd $(ECO_DIR)/patched && find rtl tb -type f | sort | xargs md5sum > ../sources.new
-	cmp -s $(ECO_DIR)/sources.new $(ECO_SOURCES) || mv $(ECO_DIR)/sources.new $(ECO_SOURCES)
-	rm -rf $(ECO_DIR)/patched $(ECO_DIR)/sources.new
+	cd $(1)/patched && find rtl tb -type f | sort | xargs md5sum > ../sources.new
+	cmp -s $(1)/sources.new $(1)/src/sources.md5 || mv $(1)/sources.new $(1)/src/sources.md5
+	rm -rf $(1)/patched $(1)/sources.new
 	touch $@
+endef
 
-.PHONY: eco-sources eco-function
+FROZEN_SOURCES := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst tb/pending tb/models/*.sv)
+
+$(ECO_DIR)/src/copied: $(ECO_PATCHES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(ECO_DIR),$(ECO_PATCHES))
+
+# Release 1.2: release 1.1's sources, with the grade's own RTL files and
+# patches on top
+$(GRADE_SOURCES): $(GRADE_DIR)/src/copied
+	@test -f $@
+
+$(GRADE_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(GRADE_DIR),$(ECO_PATCHES) $(GRADE_PATCHES),$(GRADE_RTL_FILES))
+
+.PHONY: eco-sources eco-function grade-sources grade-function
+
+grade-sources: $(GRADE_SOURCES)
+
+# Function checks of the sign-off command on the grade, at its period
+grade-function: $(GRADE_SOURCES)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function-grade
 
 eco-sources: $(ECO_SOURCES)
 

@@ -140,3 +140,9 @@ set top_strap_resistance {M8 8.4e-3 M9 8.9e-3}
 set ir_input_activity 0.2
 set bump_pad_um 16
 set typical_supply 0.7
+
+# A variant of the layout, such as a speed grade, names a file of its own
+# settings in FLOW_VARIANT, read after these so that it overrides them
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}
