@@ -8,6 +8,9 @@ CHECKS_FINAL_LAYOUT ?= $(FLOW_DIR)/rqe_top.final.def
 CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECKS_TIMEOUT ?= 600
 CHECKS_TB ?= tb/rqe_ref_pkg.sv tb/rqe_tb.sv
+# The clock period of the bench runs on netlists, and the least throughput
+CHECKS_PERIOD_NS ?= 0.6896
+CHECKS_MIN_GBPS ?= 247.0
 
 # One run of the checks: a layout, its netlist and a folder of results.
 # The layout and the synthesized netlist are taken as they are, so that a
@@ -78,18 +81,18 @@ check-vt-mix:
 
 # Throughput and latency runs of the top-level bench
 checks_bench = $(CHECKS_POPPY) --top rqe_tb --seed 1 $(CHECKS_TB) $(1) $(CHECKS_MODELS) \
-	+test=$(2) +seed=1 +period_ns=0.6896
+	+test=$(2) +seed=1 +period_ns=$(CHECKS_PERIOD_NS)
 
 check-figures-synth: $(CHECKS_MODELS)
 	-@$(call check_run,repair_gbps_synth,$(call checks_bench,$(CHECKS_SYNTH_NETLIST),workload),\
-		$(CHECKS_RUN)/workload_synth.log,--figure repair_gbps --min 247.0)
+		$(CHECKS_RUN)/workload_synth.log,--figure repair_gbps --min $(CHECKS_MIN_GBPS))
 	@$(call check_run,first_word_cycles_synth,$(call checks_bench,$(CHECKS_SYNTH_NETLIST),latency),\
 		$(CHECKS_RUN)/latency_synth.log,--figure first_word_cycles --max 40)
 	@! grep -q FAIL $(CHECKS_RUN)/repair_gbps_synth.result
 
 check-figures-layout: $(CHECKS_NETLIST) $(CHECKS_MODELS)
 	-@$(call check_run,repair_gbps_$(CHECKS_VARIANT),$(call checks_bench,$(CHECKS_NETLIST),workload),\
-		$(CHECKS_RUN)/workload_$(CHECKS_VARIANT).log,--figure repair_gbps --min 247.0)
+		$(CHECKS_RUN)/workload_$(CHECKS_VARIANT).log,--figure repair_gbps --min $(CHECKS_MIN_GBPS))
 	@$(call check_run,first_word_cycles_$(CHECKS_VARIANT),$(call checks_bench,$(CHECKS_NETLIST),latency),\
 		$(CHECKS_RUN)/latency_$(CHECKS_VARIANT).log,--figure first_word_cycles --max 40)
 	@! grep -q FAIL $(CHECKS_RUN)/repair_gbps_$(CHECKS_VARIANT).result

@@ -27,7 +27,7 @@ ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) FLOW_NETLIST=$
 	HANDOFF_DIR=$(ECO_DIR)/views CHECKS_DIR=$(ECO_DIR)/checks CHECKS_SYNTH_NETLIST=$(ECO_NETLIST) \
 	CHECKS_TB="$(ECO_BENCH_TB)" -o $(ECO_FLOW_DIR)/13_eco.odb -o $(ECO_FLOW_DIR)/scan_chains.txt
 
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+ifeq ($(FLOW_DIR),build/flow)
 
 # Changed cones, by simulation of the release netlist against the patched one
 $(ECO_FLOW_DIR)/changes.tcl: $(call stamp,$(FLOW_DIR)/rqe_top.final.v $(ECO_NETLIST) eco/cones.py)

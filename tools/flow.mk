@@ -5,10 +5,17 @@ FLOW_NETLIST ?= build/synth/rqe_top.synth.v
 FLOW_SDC ?= constraints/rqe_top_func.sdc
 FLOW_THREADS := 8
 FLOW_STAMPS := $(FLOW_DIR)/stamps
+# A variant's settings file and clock tree script, empty and stock for the releases
+FLOW_VARIANT ?=
+FLOW_CTS_SCRIPT ?= flow/clock_tree.tcl
+# Constraints of each mode, for the checks and views of the routed design
+MODE_SDC_func ?= constraints/rqe_top_func.sdc
+MODE_SDC_shift ?= constraints/rqe_top_shift.sdc
 
 FLOW_ENV := FLOW_RESULTS=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
-	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath tools/hooks)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rules.tcl $(wildcard tools/hooks/*.tcl)
+	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath tools/hooks) \
+	FLOW_VARIANT=$(if $(FLOW_VARIANT),$(abspath $(FLOW_VARIANT)))
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rules.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_VARIANT)
 
 # A stage's inputs are compared by content: a stamp is rewritten, and its
 # time moves, only when the sum of its file changes.
@@ -96,7 +103,7 @@ check-floorplan: $(FLOW_DIR)/placed.def
 		status=$$?; grep -v "^\[\|^read\|^generated-by\|^wrote" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 place-early: $(FLOW_DIR)/placed.def
-	signoff run signoff/rqe_top.toml --early $(FLOW_DIR)/placed.def --out build/signoff/rqe_top.place-early
+	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/$(basename $(notdir $(CONFIG))).place-early
 
 place-checks: check-rules check-floorplan place-early
 
@@ -105,8 +112,8 @@ FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_CORNERS := SS TT FF
 
-$(FLOW_DIR)/9_cts.odb: $(call stamp,$(FLOW_DIR)/8_placed.odb $(FLOW_SDC) $(FLOW_COMMON) flow/clock_tree.tcl)
-	$(call run_stage,cts,flow/clock_tree.tcl)
+$(FLOW_DIR)/9_cts.odb: $(call stamp,$(FLOW_DIR)/8_placed.odb $(FLOW_SDC) $(FLOW_COMMON) $(FLOW_CTS_SCRIPT))
+	$(call run_stage,cts,$(FLOW_CTS_SCRIPT))
 
 $(FLOW_DIR)/10_repair.odb: $(call stamp,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/repair.tcl)
 	$(call run_stage,repair,flow/repair.tcl)
@@ -180,7 +187,7 @@ CLOCK_SKEW_LIMIT ?= 60
 check-clocks: $(FLOW_DIR)/14_final.odb
 	@status=0; for mode in func shift; do for corner in $(FLOW_CORNERS); do \
 		$(FLOW_ENV) CLOCK_LAYOUT=$(FLOW_DIR)/14_final.odb CLOCK_SPEF=$(FLOW_DIR)/rqe_top.$$corner.spef \
-		CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=constraints/rqe_top_$$mode.sdc \
+		CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=$$(case $$mode in func) echo $(MODE_SDC_func);; shift) echo $(MODE_SDC_shift);; esac) \
 		CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MAIN=clk \
 		laypnr -threads $(FLOW_THREADS) -no_splash -exit scripts/clock_report.tcl \
 			> $(FLOW_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \

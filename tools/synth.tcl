@@ -1,11 +1,14 @@
-# gatesyn script for rqe_top: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR [DESIGN_JSON]
+# gatesyn script for rqe_top: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR [DESIGN_JSON [SDC]]
 
-lassign $argv num_slots out design_json
+lassign $argv num_slots out design_json sdc_file
 if {$num_slots eq "" || $out eq ""} {
-    error "usage: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR \[DESIGN_JSON\]"
+    error "usage: gatesyn tools/synth.tcl NUM_SLOTS OUT_DIR \[DESIGN_JSON \[SDC\]\]"
 }
 if {$design_json eq ""} {
     set design_json design.json
+}
+if {$sdc_file eq ""} {
+    set sdc_file constraints/rqe_top_func.sdc
 }
 file mkdir $out
 set_thread_count 4
@@ -59,7 +62,7 @@ regexp {"files":\s*\[([^\]]*)\]} [read $design] -> files
 close $design
 read_rtl -top rqe_top -parameter NUM_SLOTS=$num_slots [regexp -all -inline {[^\s",]+} $files]
 
-read_sdc -read_dir /opt/signoff constraints/rqe_top_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out/stages
 

@@ -45,9 +45,9 @@ $(VIEWS_DIR)/arcs.%.rpt: $(VIEWS_DIR)/rqe_top.%.lib scripts/view_arcs.tcl
 
 # Stand-alone SDC of each mode, then each read alone against the netlist
 define handoff_sdc
-$(VIEWS_DIR)/rqe_top.$(1).sdc: $(call stamp,$(VIEWS_FINAL) constraints/rqe_top_$(1).sdc flow/handoff_sdc.tcl) \
+$(VIEWS_DIR)/rqe_top.$(1).sdc: $(call stamp,$(VIEWS_FINAL) $(MODE_SDC_$(1)) flow/handoff_sdc.tcl) \
 		$(foreach corner,$(FLOW_CORNERS),$(FLOW_DIR)/rqe_top.$(corner).spef)
-	$$(call run_view,handoff_sdc_$(1),flow/handoff_sdc.tcl,FLOW_MODE=$(1) FLOW_MODE_SDC=$(abspath constraints/rqe_top_$(1).sdc))
+	$$(call run_view,handoff_sdc_$(1),flow/handoff_sdc.tcl,FLOW_MODE=$(1) FLOW_MODE_SDC=$(abspath $(MODE_SDC_$(1))))
 	@grep -h "^handoff_sdc:" $(VIEWS_DIR)/handoff_sdc_$(1).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
