@@ -149,7 +149,7 @@ proc check {} {
         read_spef $::env(GROUPS_SPEF)
         set parasitics "extracted"
     } else {
-        set_wire_rc -clock -layer $::slow_rc_layer
+        set_wire_rc -clock -layer $::clock_rc_layer
         run_hook open_stage
         estimate_parasitics -placement
         set parasitics "estimated"
