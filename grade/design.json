@@ -1,6 +1,7 @@
 {
   "top": "rqe_top",
   "files": [
+    "build/grade/src/rtl/rqe_gate_regions_pkg.sv",
     "build/grade/src/rtl/rqe_sync.sv",
     "build/grade/src/rtl/rqe_clock_gate.sv",
     "build/grade/src/rtl/rqe_sram_256x128.sv",
