@@ -46,9 +46,11 @@ equivalence-final: $(FLOW_DIR)/rqe_top.final.v
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/rqe_top.final.v
 
 # What CI runs on every landing: the function checks, then the flow at full
-# size through detailed routing with its checks, then equivalence
+# size through detailed routing with its checks, then equivalence, for
+# release 1.0, the ECO of release 1.1 and the grade of release 1.2
 test: model-test signoff-function synth place place-checks final route-checks equivalence-final \
-	eco-function eco-route eco-route-slack eco-equivalence
+	eco-function eco-route eco-route-slack eco-equivalence \
+	grade-function-ci grade-synth grade-place-checks grade-final grade-route-slack grade-equivalence
 
 check: test
 
@@ -57,14 +59,16 @@ check: test
 # release run adds SIGNOFF_ARGS=--release, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-# Both releases are signed off in turn, each followed by the own checks of
-# its layout, and every step runs even when an earlier one fails.
-signoff: layout eco-layout
+# The three releases are signed off in turn, each followed by the own checks
+# of its layout, and every step runs even when an earlier one fails.
+signoff: layout eco-layout grade-layout
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top || status=1; \
 	$(MAKE) route-checks own-checks || status=1; \
 	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_eco1 || status=1; \
 	$(MAKE) eco-route-checks eco-own-checks || status=1; \
+	signoff run $(GRADE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_grade || status=1; \
+	$(MAKE) grade-route-checks grade-own-checks || status=1; \
 	exit $$status
 
 # Release 1.1 ECO
@@ -106,13 +110,19 @@ $(GRADE_SOURCES): $(GRADE_DIR)/src/copied
 $(GRADE_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
 	$(call patched_sources,$(GRADE_DIR),$(ECO_PATCHES) $(GRADE_PATCHES),$(GRADE_RTL_FILES))
 
-.PHONY: eco-sources eco-function grade-sources grade-function
+.PHONY: eco-sources eco-function grade-sources grade-function grade-function-ci
 
 grade-sources: $(GRADE_SOURCES)
 
 # Function checks of the sign-off command on the grade, at its period
 grade-function: $(GRADE_SOURCES)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function-grade
+
+# In CI, the grade's RTL runs the bench at the grade's period; its coverage
+# and mutants are those of release 1.1's RTL but for the gate copies, and run
+# in the whole sign-off
+grade-function-ci: $(GRADE_SOURCES)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff-function-grade
 
 eco-sources: $(ECO_SOURCES)
 
