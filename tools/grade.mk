@@ -83,3 +83,8 @@ grade-pictures: grade-final
 
 grade-ir: grade-final
 	$(GRADE_MAKE) ir
+
+# make views builds the grade's hand-off set too, into build/grade/views
+ifeq ($(FLOW_DIR),build/flow)
+views: grade-views
+endif
