@@ -17,7 +17,7 @@ rqe_top,timed_endpoints,73606
 rqe_top,wire_length_um,1.34282e+06
 rqe_top_eco1,bench_first_word_cycles,31
 rqe_top_eco1,bench_repair_gbps,258.8
-rqe_top_eco1,cell_area_um2,17733.5
+rqe_top_eco1,cell_area_um2,17733.4
 rqe_top_eco1,core_area_um2,60842.3
 rqe_top_eco1,die_area_um2,63126.2
 rqe_top_eco1,die_aspect,2
@@ -26,8 +26,8 @@ rqe_top_eco1,exceptions,16
 rqe_top_eco1,hold_slack_ns,0.007549
 rqe_top_eco1,max_delays_ns,10.6896
 rqe_top_eco1,period_ns,0.6896
-rqe_top_eco1,power_mw,206.128
-rqe_top_eco1,setup_slack_ns,0.027641
+rqe_top_eco1,power_mw,206.122
+rqe_top_eco1,setup_slack_ns,0.027642
 rqe_top_eco1,synth_cells,87338
 rqe_top_eco1,timed_endpoints,73610
 rqe_top_eco1,wire_length_um,1.34298e+06
