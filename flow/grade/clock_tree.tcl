@@ -521,6 +521,7 @@ proc tune_clock_skew {port passes} {
 }
 
 tune_clock_skew clk $clock_tune_passes
+tune_clock_skew reg_clk $clock_tune_passes
 
 # Repairs from here on keep the trunk as it stands
 set_dont_touch [lmap name $trunk_cells { sta::db_inst_to_sta [$block findInst $name] }]

@@ -15,3 +15,9 @@ set clock_cluster_size 32
 set clock_cluster_diameter 45
 set clock_gate_direct_cell ICGx5_ASAP7_75t_L
 set clock_tune_window 30
+
+# Repair on the routed database
+# The rule check takes wire pieces up to a micron off the trunk layers as a
+# via stack's pin access.
+set clock_trunk_pin_access 1.0
+set clock_trunk_reroute_rounds 6
