@@ -8,6 +8,7 @@ FLOW_STAMPS := $(FLOW_DIR)/stamps
 # A variant's settings file and clock tree script, empty and stock for the releases
 FLOW_VARIANT ?=
 FLOW_CTS_SCRIPT ?= flow/clock_tree.tcl
+FLOW_ECO_SCRIPT ?= flow/eco.tcl
 # Constraints of each mode, for the checks and views of the routed design
 MODE_SDC_func ?= constraints/rqe_top_func.sdc
 MODE_SDC_shift ?= constraints/rqe_top_shift.sdc
@@ -130,8 +131,8 @@ $(FLOW_DIR)/12_route.odb: $(call stamp,$(FLOW_DIR)/11_groute.odb $(FLOW_SDC) $(F
 	$(call run_stage,detail_route,flow/detail_route.tcl)
 
 $(FLOW_DIR)/13_eco.odb: $(call stamp,$(FLOW_DIR)/12_route.odb $(FLOW_SDC) $(FLOW_COMMON) \
-		$(FLOW_HOOK_FILES) flow/eco.tcl)
-	$(call run_stage,eco,flow/eco.tcl)
+		$(FLOW_HOOK_FILES) flow/eco.tcl $(FLOW_ECO_SCRIPT))
+	$(call run_stage,eco,$(FLOW_ECO_SCRIPT))
 	@cat $(FLOW_DIR)/eco.rpt
 
 $(FLOW_DIR)/14_final.odb: $(call stamp,$(FLOW_DIR)/13_eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl)
