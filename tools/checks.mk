@@ -23,7 +23,9 @@ checks_names = scan_shift reset_known_synth reset_known_$(1) vt_mix \
 	repair_gbps_synth first_word_cycles_synth repair_gbps_$(1) first_word_cycles_$(1)
 
 # Cell models come from the slow Liberty files that the layout uses. The
-# clock gate gets none from them, so the bench's own model stands in.
+# clock gate gets none from them, so the bench's own model stands in, and a
+# layout that uses another clock gate cell names its model too.
+CHECKS_EXTRA_MODELS ?=
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_LIBS := $(foreach vt,LVT SLVT,\
 	$(CHECKS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -33,7 +35,8 @@ CHECKS_LIBS := $(foreach vt,LVT SLVT,\
 	$(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 CHECKS_CELLS := $(CHECKS_DIR)/cells.v
 CHECKS_MODELS := $(CHECKS_CELLS) tb/models/ICGx2_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv \
-	rtl/models/fakeram7_256x32.sv rtl/models/fakeram7_64x28.sv rtl/models/fakeregfile_64x64.sv
+	rtl/models/fakeram7_256x32.sv rtl/models/fakeram7_64x28.sv rtl/models/fakeregfile_64x64.sv \
+	$(CHECKS_EXTRA_MODELS)
 
 CHECKS_POPPY := timeout $(CHECKS_TIMEOUT) poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps
 CHECKS_LAYPNR := timeout $(CHECKS_TIMEOUT) laypnr -threads 4 -no_splash -exit

@@ -32,7 +32,8 @@ GRADE_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLI
 	FLOW_SDC=$(GRADE_SDC) MODE_SDC_func=$(GRADE_SDC) FLOW_VARIANT=$(GRADE_VARIANT) \
 	FLOW_CTS_SCRIPT=$(GRADE_CTS_SCRIPT) FLOW_ECO_SCRIPT=$(GRADE_ECO_SCRIPT) CONFIG=$(GRADE_CONFIG) \
 	HANDOFF_DIR=$(GRADE_DIR)/views CHECKS_DIR=$(GRADE_DIR)/checks CHECKS_SYNTH_NETLIST=$(GRADE_NETLIST) \
-	CHECKS_TB="$(GRADE_BENCH_TB)" CHECKS_PERIOD_NS=$(GRADE_PERIOD_NS) CHECKS_MIN_GBPS=$(GRADE_MIN_GBPS)
+	CHECKS_TB="$(GRADE_BENCH_TB)" CHECKS_PERIOD_NS=$(GRADE_PERIOD_NS) CHECKS_MIN_GBPS=$(GRADE_MIN_GBPS) \
+	CHECKS_EXTRA_MODELS=tests/netlist/models/ICGx5_ASAP7_75t_L.sv
 
 .PHONY: grade-place grade-place-checks grade-cts grade-repair grade-global-route grade-route grade-final \
 	grade-gds grade-views grade-layout grade-equivalence grade-route-slack grade-route-checks \
