@@ -170,12 +170,26 @@ foreach band {0 1} edge [list $south_edge $north_edge] {
 # for the registers that clk clocks straight, and the gate tap feeds the
 # region's clock gates without one, so that the gate and the tree behind it
 # start about as early as the registers' own tree.
+#
+# The gates of the output registers, which are port registers, hang straight
+# on the trunk end instead, a stage ahead of the other gates. Sign-off holds
+# port registers within 5% of the period of the mean arrival, and their trees
+# in the east stretches came up to 33 ps after it.
 set sinks_by_tap [dict create]
+set port_gates 0
 foreach iterm $clock_sinks {
     set region [region_of {*}[iterm_xy $iterm]]
-    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
-    dict lappend sinks_by_tap [list $region $kind] $iterm
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend sinks_by_tap [list $region registers] $iterm
+    } elseif {[regexp $clock_port_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+        $iterm connect [dict get $tap_parents $region]
+        incr port_gates
+    } else {
+        dict lappend sinks_by_tap [list $region gates] $iterm
+    }
 }
+puts "cts: $port_gates port register gates on the trunk ends"
 set tap_nets [dict create]
 set gate_nets [dict create]
 dict for {key sinks} $sinks_by_tap {
@@ -221,7 +235,7 @@ foreach inst [$block getInsts] {
     if {$sinks == 0} continue
     set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    set on_clk [string match clock_gate_tap* [[[$inst findITerm CLK] getNet] getName]]
+    set on_clk [regexp {^clock_(gate_tap|trunk)} [[[$inst findITerm CLK] getNet] getName]]
     if {$on_clk} {
         $inst swapMaster $direct_master
     }
@@ -462,7 +476,8 @@ proc subtree_arrivals {net nets arrivals_name} {
 }
 
 proc tune_clock_skew {port passes} {
-    global clock_tune_buffer clock_tune_load_buffer clock_tune_window
+    global clock_tune_buffer clock_tune_load_buffer clock_tune_window clock_port_gate_pattern \
+        clock_port_tune_window
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set root [[$block findBTerm $port] getNet]
@@ -472,8 +487,8 @@ proc tune_clock_skew {port passes} {
         set nets [clock_nets $port]
         set arrivals [dict create]
         lassign [subtree_arrivals $root $nets arrivals] low high sum pins
-        puts [format "cts: tuning pass %d, %s arrivals %.1f to %.1f ps, mean %.1f" $pass $port $low $high \
-            [expr {$sum / $pins}]]
+        set mean [expr {$sum / $pins}]
+        puts [format "cts: tuning pass %d, %s arrivals %.1f to %.1f ps, mean %.1f" $pass $port $low $high $mean]
 
         set count 0
         set pending [list $root]
@@ -483,6 +498,21 @@ proc tune_clock_skew {port passes} {
             if {$pins == 0} continue
             set driver [$net getFirstOutput]
             set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+
+            # The output registers' branches are delayed only up to the mean
+            # arrival, which their port budgets count from
+            if {$driver ne "NULL" && [string match ICG* $master] \
+                    && [regexp $clock_port_gate_pattern [string map {\\ {}} [[$driver getInst] getName]]]} {
+                if {$net_high + $clock_port_tune_window <= $mean} {
+                    set inst [$driver getInst]
+                    lassign [$inst getLocation] x y
+                    insert_buffer -buffer_cell $clock_tune_buffer -load_pins [sta_pin [$inst findITerm CLK]] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name clock_tune -net_name clock_tune
+                    incr count
+                }
+                continue
+            }
             if {$net ne $root && $net_high + $clock_tune_window <= $high \
                     && [regexp {^(BUF|ICG)} $master]} {
                 set inst [$driver getInst]

@@ -15,6 +15,8 @@ set clock_cluster_size 32
 set clock_cluster_diameter 45
 set clock_gate_direct_cell ICGx5_ASAP7_75t_L
 set clock_tune_window 30
+set clock_port_gate_pattern {^u_rob\.output_gates\[}
+set clock_port_tune_window 15
 
 # Repair on the routed database
 # The rule check takes wire pieces up to a micron off the trunk layers as a
