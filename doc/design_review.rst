@@ -224,3 +224,82 @@ text.
        that starts once ``rst_n`` has been high for four ``reg_clk`` cycles.
      - bench run ``order`` (reads after ``rst_n``); the sweep of the fall
        across a read was run in the review only
+
+Release 1.2, the 1.55 GHz grade, was reviewed on its plan before the work
+began, and the RTL change that the grade's tree needed was reviewed when it
+was made (G6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - G1
+     - "Drop-in" read as the same clock latency. With about 300 ps of
+       insertion where the chip balanced to 437.9 ps, our registers clock
+       138 ps early, a west input keeps 206 ps inside instead of 344 ps, and
+       the east outputs eat the packetizer's hold.
+     - serious
+     - The grade fits the same footprint and pins, but its insertion is its
+       own. The chip balances to the grade's Liberty view, as for release
+       1.1, and the integration notes give the new latency.
+     - the grade's Liberty clock-tree figures and the integration notes,
+       section Release 1.2; port budgets in sign-off count from the mean
+       arrival (sign-off grade 01)
+   * - G2
+     - The tree gives the east ports almost nothing. A port path's clock cost
+       is 5% of its register's insertion plus its offset from the mean, about
+       15 ps at 300 ps, so the east group stays near -10.7 ps at 1.55 GHz.
+     - serious
+     - The east group is budgeted and closed on its own: SLVT and sizing on
+       the output stage and the ``rep_ready`` fan-out first, then
+       ``rep_ready`` registered with a two-entry skid buffer, which adds no
+       first-word cycle.
+     - the east group of the grade's setup table (run record grade 01); the
+       layout met it without the skid buffer, so the output and the bench
+       runs are release 1.1's
+   * - G3
+     - The power goal left no room for closure. Only dynamic power scales with
+       frequency, so 220.3 mW leaves about 7% of leakage for SLVT, upsizing,
+       gate copies and hold buffers.
+     - serious
+     - Goal 225 mW (frequency scaling plus about 2% for closure cells). The
+       grade's own post-route IR on both rails decides against 3% (2.82%
+       scaled).
+     - sign-off ``power`` and ``ir`` of the grade, with power split by clock
+       tree, registers, logic, macros and leakage (sign-off grade 01)
+   * - G4
+     - 0.6452 ns is slower than 1.55 GHz, since 1 / 1.55 GHz = 0.64516 ns
+       and 0.6452 ns is 1549.9 MHz.
+     - minor
+     - 0.6451 ns (1550.1 MHz). Every path loses 44.5 ps, and the inside
+       budgets are 344.1 and 304.1 ps.
+     - the grade's SDC and its ``period_ns`` goal
+   * - G5
+     - Useful skew cannot close the tuple path. 60 ps of skew less the 45 ps
+       aim leaves 15 ps, short of the 20.1 ps that the tuple modulo path
+       needs.
+     - minor
+     - That path may take one more register stage within the latency bound
+       (31 of 40 cycles), with a reason from a report.
+     - the grade's setup table and latency bench run; the tree closed the
+       path without the stage (run record grade 01)
+   * - G6
+     - A bank read gate clocks 256 registers over up to 220 um in both bands,
+       so its branch is the latest in the tree and the tuning delays every
+       other branch to it. Copies made in the layout on route 08 left our
+       equivalence check undecided.
+     - serious
+     - The grade's RTL gives each widely spread gate (bank read, accumulator
+       group, reorder buffer write and output, late load data) one copy for
+       each region of the tree that holds eight or more of its registers,
+       each with the same enable and scan enable. A script derives the
+       tables from release 1.1's routed DEF, and every register keeps its
+       name.
+     - the grade's synthesis (16,810 registers under release 1.1's names,
+       394 copies), our equivalence check of the grade's synthesized and
+       routed netlists, and the grade's bench, coverage and mutants

@@ -830,3 +830,135 @@ pseudo-random V tables through the register port, because the RTL does not
 depend on their values. Its workload and latency runs report the two figures
 above and fail when either misses its target, so the netlist runs hold the
 design to both.
+
+Release 1.2: the 1.55 GHz grade
+===============================
+
+Release 1.2 is a faster grade of release 1.1 for line cards that need more
+repair bandwidth. ``clk`` runs at 0.6451 ns (1550.1 MHz, rounded down so
+that the grade is never slower than 1.55 GHz) in ``func``, and everything
+else stays as in release 1.1: the function with STATUS bit 21, the level
+``rqe_top``, the ports and modes, pin positions and order, the outline
+(355.32 x 177.66 um), the reserved tracks, the 25 macros, ``NUM_SLOTS`` = 7,
+full scan and clock gating. It is a new layout of release 1.1's RTL, with
+its own clock insertion, so the chip balances its tree to the grade's
+Liberty view. Releases 1.0 and 1.1 still rebuild exactly from the same
+checkout.
+
+Constraints
+-----------
+
+The grade's functional constraints differ from release 1.1's only where the
+period moves a figure. The shift mode is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Constraint
+     - Release 1.1
+     - Grade
+     - Reason
+   * - ``clk`` period
+     - 689.6 ps
+     - 645.1 ps
+     - the grade's clock
+   * - crossings between ``clk`` and ``reg_clk``
+     - 689.6 ps
+     - 645.1 ps
+     - each crossing path is bounded by one period of the shorter clock
+   * - ``rst_n`` and ``reg_rst_n`` to the synchronizers
+     - 689.6 ps
+     - 645.1 ps
+     - one ``clk`` period keeps the two domains within a cycle
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 14
+     - 207 ps
+     - 193.6 ps
+     - 30% of the ``clk`` period outside the block
+
+The port budgets are the neighbours' delays in ps and do not move. 280 ps on
+the west links leaves 645.1 - 280 - 21 = 344.1 ps inside, and 320 ps on the
+repair output leaves 304.1 ps, counted from the mean clock arrival at our
+registers.
+
+Clock tree
+----------
+
+Release 1.1's tree has 437.9 ps of mean insertion at SS. Each clock gate
+keeps all of its registers, a bank's read gate drives 256 registers over up
+to 220 um in both bands, and tuning buffers delay every early branch to the
+latest one. Worse, two registers of the same unit often hang on branches
+that split two levels below the root, so the 5% derates act on almost their
+whole insertion. The grade's tree is designed from the floorplan instead.
+
+1. The bank row splits the core into the south and north bands, and each
+   band is cut into eight stretches of 43.9 um, which gives 16 regions.
+2. A root buffer at the ``clk`` pin feeds a band root at the edge of the
+   bank row in each band. Each band root feeds an H-shaped trunk along its
+   band whose ends sit a quarter of the core either side of the middle, and
+   each end feeds the taps of the four stretches nearest it. The trunk
+   routes on M6 and M7.
+3. Each region gets a register tap for its registers on ``clk`` and a gate
+   tap for its clock gates, side by side. The tree builder grows a tree
+   below each register tap. The gate tap feeds the gates with no tree, so a
+   gate and the short tree behind it start about as early as the registers'
+   own tree.
+4. Each clock gate moves to the middle of its registers and takes the
+   ``ICGx5`` cell. A gate whose registers number 32 or fewer and lie within
+   40 um (half perimeter) drives them straight, and the others get a tree of
+   their own.
+5. The copies of the output gate hang on the trunk ends instead, a stage
+   ahead of the other gates. Their registers are port registers, which
+   sign-off holds within 5% of the period (32.3 ps) of the mean arrival, and
+   on a gate tap in the east stretches they came 33.1 ps after it.
+6. Each SRAM clock pin gets a buffer of its own, a sibling of the nearest
+   leaf buffer below the register taps.
+7. Tuning passes delay, by one small buffer at a time, the branches whose
+   latest pin comes at least 30 ps before the latest pin of the tree, on the
+   mean of early and late arrival. The output registers' branches are delayed
+   only up to the tree's mean. A window of 20 ps chased the latest pin
+   upwards for 42 ps more insertion, so 30 ps it is.
+8. A last stage on the routed database routes again the few trunk nets on
+   which the router took a piece of just over a micron below M6, and moves
+   the buffer at such a piece towards a free M6 track if that is not enough.
+
+On the release layout the mean insertion is 337.0 ps at SS and the skew
+57.7 ps, against our aims of about 300 and 45 ps (run record grade 01).
+Routing adds 20 to 25 ps to the spread that the tuning leaves, most of it on
+the trees behind clock gates in the north-east stretches, and a second tuning
+on the routed wiring cost more setup than it saved in skew.
+
+A gate whose registers spread over the die cannot sit among them, so the
+widely spread gates are copied in the grade's RTL, one copy for each region
+that holds eight or more of its registers, and a region with fewer joins the
+copy with the nearest centroid. ``grade/gate_regions.py`` derives the tables
+from release 1.1's routed DEF, and the package that it writes
+(``grade/rtl/rqe_gate_regions_pkg.sv``) gives each register bit its copy.
+``grade/rtl.patch`` clocks each bit from its copy. Every copy has the gate's
+enable and scan enable, and every register keeps its name, so our
+equivalence check and sign-off pair the registers as before. The bank read,
+accumulator group, reorder buffer write and output and late load data gates
+become 394 copies in place of 123 gates. The copies made in the layout on
+route 08 had left our equivalence check undecided.
+
+Timing
+------
+
+Every path of release 1.1 loses 44.5 ps at the grade's period. The tree is
+the main lever for internal paths, because registers of one region now share
+the trunk up to their tap and the derates act only on what lies below it.
+A port path gains little from the tree, since its outside edge sits at the
+mean arrival, so its clock cost is 5% of its register's insertion plus that
+register's offset from the mean. After the tree, repair uses SLVT and sizing
+where the paths need them (release 1.1 uses 8.25% SLVT of the 25% allowed).
+The east ports were to be closed on their own, and ``rep_ready`` registered
+with a two-entry skid buffer if SLVT and sizing fell short. The grade's
+layout met them without that change, and the tuple generator's modulo path
+met the period without another register stage (review rows G2 and G5).
+
+Throughput is cycle-bound, so 5.74 cycles a symbol give
+1024 x 1.5501 / 5.74 = 276.5 Gb/s, against the grade's own goal of one
+symbol per six cycles, 1024 x 1.55 / 6 = 264.5 Gb/s. Power on the workload
+rises with frequency, from 206.1 mW to about 220.3 mW, and the goal is
+225 mW to leave about 2% for the cells that closure adds. The grade's own
+post-route IR analysis on both rails decides against the 3% limit.

@@ -9,7 +9,9 @@ another run's layout says "as route NN" for each figure that it did not
 measure again. The TNS, area and cell counts of runs D and G of clock 01 come
 from their kept final reports. Routes 08 and 09 are recorded in clock 01 and
 route 09 also in its own record. ECO 01 is release 1.1, an ECO on route 09's
-database.
+database. The rows from ``grade-01`` on are the 1.55 GHz grade of release 1.2
+at its own period, and their cell counts are the flow's standard cells where
+a row says so.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +286,84 @@ database.
      - 0 (deck), 0 (deck)
      - 42,725 and 42,726
      - 122,043 and 122,056
+   * - ``eco-02``
+     - whole sign-off with the record of release 1.1's configuration on its released layout, SIGNOFF PASS
+     - +27.6 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - as release 02
+     - 0 (deck)
+     - as release 02
+     - as release 02
+   * - ``grade-01 base``
+     - 1.55 GHz grade with release 1.1's tree, global route
+     - -15.3
+     - -153
+     - +7.5 (FF)
+     - 0
+     - not routed
+     - 42,343
+     - 118,979 (standard cells)
+   * - ``grade-01 t2``
+     - grade with the designed tree and the gate copies, routed
+     - +18.8
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0, and 3 trunk pieces below M6 (rule check)
+     - 42,649
+     - 117,769 (standard cells)
+   * - ``grade-01 east``
+     - t2 with the output gate's copies held east, routed, stopped in the repair on the routed database
+     - +17.5
+     - 0
+     - -10.0 (FF, before repair)
+     - 0
+     - not finished
+     - not finished
+     - not finished
+   * - ``grade-01 t3``
+     - t2 with a tuning window of 25 ps, routed
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 42,706
+     - 118,336 (standard cells)
+   * - ``grade-01 G``
+     - t2 with ``reg_clk`` tuned and the trunk pieces below M6 routed again, GDS and views; read by sign-off grade 01
+     - +16.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0, and 0 in the rule check
+     - 42,820
+     - 120,925 (standard cells)
+   * - ``grade-01 t5``
+     - G with a second tuning on the routed wiring, routed, repaired on the routed database; dropped
+     - -11.6
+     - -37.5
+     - +8.5 (FF)
+     - as G
+     - 0
+     - not read
+     - not read
+   * - ``signoff-grade-01``
+     - whole sign-off with the record of the grade on G, SIGNOFF FAIL (88 output registers over 5% of the period from the mean arrival at SS)
+     - +23.0 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - as G
+     - 0 (deck)
+     - as G
+     - 120,925
+   * - ``grade-01 G2``
+     - release 1.2's layout: G with the output gate's copies on the trunk ends, GDS and views
+     - +24.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0, and 0 in the rule check
+     - 42,902
+     - 121,852 (standard cells)
