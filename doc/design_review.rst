@@ -248,8 +248,9 @@ was made (G6).
        own. The chip balances to the grade's Liberty view, as for release
        1.1, and the integration notes give the new latency.
      - the grade's Liberty clock-tree figures and the integration notes,
-       section Release 1.2; port budgets in sign-off count from the mean
-       arrival (sign-off grade 01)
+       section Release 1.2, the 1.55 GHz grade; port budgets in sign-off
+       count from the mean
+       arrival (sign-off grade 02)
    * - G2
      - The tree gives the east ports almost nothing. A port path's clock cost
        is 5% of its register's insertion plus its offset from the mean, about
@@ -271,7 +272,7 @@ was made (G6).
        grade's own post-route IR on both rails decides against 3% (2.82%
        scaled).
      - sign-off ``power`` and ``ir`` of the grade, with power split by clock
-       tree, registers, logic, macros and leakage (sign-off grade 01)
+       tree, registers, logic, macros and leakage (sign-off grade 02)
    * - G4
      - 0.6452 ns is slower than 1.55 GHz, since 1 / 1.55 GHz = 0.64516 ns
        and 0.6452 ns is 1549.9 MHz.

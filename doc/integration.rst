@@ -16,6 +16,8 @@ was, and routed 60 nets again (run record ECO 01). The figures come from that
 layout, or from its sign-off in release 02, the run of ``make signoff`` on a
 clean checkout of commit ``f18be3f``, and each table names its run. Where release 1.1 and release 1.0 differ, the difference is small,
 and release 1.0's notes stay in the history at commit ``a4a2ea9``.
+Release 1.2, the 1.55 GHz grade, fits the same slot, and the last section
+gives what differs for it.
 
 The outline was fixed at RTL freeze and stays the same in every layout.
 Release 02 passed every check of the sign-off command. Its DRC read 130
@@ -779,3 +781,193 @@ analysis sees what a heavier load costs.
      - 804.7
      - 578.2
      - 455.6
+
+Release 1.2, the 1.55 GHz grade
+===============================
+
+Release 1.2 is a faster grade of release 1.1 for line cards that need more
+repair bandwidth. It has release 1.1's function, ports, pin positions and
+order, outline, reserved tracks, supply straps and scan modes, so it fits the
+same slot of the chip, and its abstract has release 1.1's pins exactly
+(``make views`` checks them pin for pin). It is a new layout with its own
+clock tree, so everything in these notes that follows from the clock differs,
+as this section gives. Its figures come from the grade's layout (run record
+grade 01, layout G2) and its sign-off (sign-off grade 02), and its hand-off set is built
+into ``build/grade/views``.
+
+Clock
+-----
+
+``clk`` runs at 0.6451 ns (1550.1 MHz) in functional mode. ``reg_clk`` stays
+at 4 ns and both clocks run at 100 MHz in shift mode. The chip's neighbours of
+the block run at the grade's clock too. The port budgets outside the block
+stay as they are in ps (280 ps west, 320 ps east, 1.8 ns south), which leaves
+344.1 ps inside for the west links and 304.1 ps for the repair output. The
+crossing and reset bounds inside the block are one ``clk`` period, 645.1 ps.
+
+The grade's tree is designed from the floorplan (design plan, section Release
+1.2: the 1.55 GHz grade). Its insertion is about 100 ps shorter than release 1.1's, so the chip
+must balance its tree to the grade's own Liberty view, not to release 1.1's.
+A chip tree balanced for release 1.1 would clock our registers about 85 ps
+early against the neighbours, which eats the west links' budget and the
+packetizer's hold.
+
+.. list-table:: Insertion delay in ps, functional and shift mode (grade, clock reports)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Skew (with SRAM pins)
+     - SRAM pins from the mean
+   * - ``clk``
+     - SS
+     - 311.5
+     - 337.0
+     - 369.2
+     - 57.7 (57.7)
+     - -12.6 to +14.0
+   * - ``clk``
+     - TT
+     - 231.9
+     - 258.0
+     - 288.4
+     - 56.5 (56.5)
+     - -9.3 to +13.2
+   * - ``clk``
+     - FF
+     - 186.7
+     - 213.3
+     - 243.1
+     - 56.4 (56.4)
+     - -11.0 to +14.4
+   * - ``reg_clk``
+     - SS
+     - 157.2
+     - 180.9
+     - 190.3
+     - 33.2
+     - none
+   * - ``reg_clk``
+     - TT
+     - 117.1
+     - 135.5
+     - 143.2
+     - 26.2
+     - none
+   * - ``reg_clk``
+     - FF
+     - 94.4
+     - 109.9
+     - 116.9
+     - 22.4
+     - none
+
+.. list-table:: Clock tree paths in the grade's Liberty views, rising edge at 0 ps slew, in ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` minimum
+     - ``clk`` maximum
+     - ``clk`` midpoint
+     - ``reg_clk`` minimum
+     - ``reg_clk`` maximum
+     - ``reg_clk`` midpoint
+   * - SS
+     - 290.6
+     - 364.7
+     - 327.7
+     - 137.8
+     - 179.0
+     - 158.4
+   * - TT
+     - 217.8
+     - 286.1
+     - 252.0
+     - 104.0
+     - 135.7
+     - 119.9
+   * - FF
+     - 176.1
+     - 245.9
+     - 211.0
+     - 84.9
+     - 111.6
+     - 98.3
+
+At SS the ``clk`` midpoint is 327.7 ps, 85.5 ps before release 1.1's 413.2 ps,
+and the ``reg_clk`` midpoint is 23.8 ps later than release 1.1's, because the
+grade's tuning delays the early branches of ``reg_clk`` too. As for release
+1.1, the chip should treat our clock pins as sinks whose insertion is the
+midpoint at the slew that it delivers there.
+
+Port budgets and port registers
+-------------------------------
+
+The budgets outside the block are release 1.1's, in ps, and count from the
+mean clock arrival at our registers. Sign-off holds the registers on port
+paths within 5% of the period (32.3 ps) of that mean at every corner. In the
+grade they lie within 16.8 ps at SS, 17.2 ps at TT and 18.3 ps
+at FF (sign-off grade 02). The output registers' clock gates hang on the
+trunk ends of the tree for that reason.
+
+Power and IR
+------------
+
+.. list-table:: Power on the workload run at TT (sign-off grade 02, estimates)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+   * - SRAM macros
+     - 181.8 mW
+     - 189.5 mW
+   * - clock tree
+     - 8.1 mW
+     - 11.4 mW
+   * - registers
+     - 12.0 mW
+     - 12.8 mW
+   * - logic
+     - 4.2 mW
+     - 4.4 mW
+   * - leakage
+     - 3.5 mW
+     - 3.6 mW
+   * - total
+     - 206.1 mW
+     - 218.2 mW
+
+.. list-table:: Static IR drop (sign-off grade 02, at TT, the bumps of release 1.1)
+   :header-rows: 1
+
+   * - Rail
+     - Our worst drop
+     - Left for the chip
+   * - VDD
+     - 2.71%
+     - 0.29%
+   * - VSS
+     - 2.49%
+     - 0.51%
+
+Test
+----
+
+The grade has the same 16 chains, modes and test pins as release 1.1, with
+its own order of flops (the chain list of its hand-off set). No chain of the
+grade inverts. Chains 0, 1, 4, 6, 7, 9, 10, 12 and 13 hold 1,105 flops,
+chains 5, 8, 11 and 14 hold 1,106, chains 2 and 3 hold 1,107, and chain 15
+holds the 227 ``reg_clk`` flops, so a load takes 1,107 shift cycles.
+
+Hand-off set
+------------
+
+``make views`` builds the grade's set into ``build/grade/views`` with the
+same files and checks as release 1.1's. The Liberty and SPEF files are at SS,
+TT and FF with the grade's period, the functional SDC is the grade's and the
+shift SDC is release 1.1's. The abstract's pins are checked equal to release
+1.1's, pin for pin.

@@ -367,3 +367,12 @@ a row says so.
      - 0, and 0 in the rule check
      - 42,902
      - 121,852 (standard cells)
+   * - ``signoff-grade-02``
+     - whole sign-off with the record of the grade on G2, SIGNOFF PASS (clock skew figure 61.9 ps, over the requirements' 60 ps and pending)
+     - +26.6 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - as G2
+     - 0 (deck)
+     - as G2
+     - 121,852
