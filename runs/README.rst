@@ -368,7 +368,7 @@ a row says so.
      - 42,902
      - 121,852 (standard cells)
    * - ``signoff-grade-02``
-     - whole sign-off with the record of the grade on G2, SIGNOFF PASS (clock skew figure 61.9 ps, over the requirements' 60 ps and pending)
+     - whole sign-off with the record of the grade on G2, SIGNOFF PASS (clock skew figure 61.9 ps, over the requirements' 60 ps, listed open in the README)
      - +26.6 (sign-off)
      - 0
      - +8.1 (FF, sign-off)

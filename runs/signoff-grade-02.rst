@@ -78,8 +78,9 @@ tuning buffers. The worst IR drop stays at the request queue's SRAM on VDD
 setup 1.7 ps over the flow's figure and hold 0.5 ps under it.
 
 Sign-off's clock skew figure, 61.9 ps, is over the 60 ps of the
-requirements. The command does not judge it, so the verdict is a pass, but
-the miss stands in ``signoff/pending`` under a key of our own. Our own clock
+requirements. The command does not judge it, so the verdict is a pass. The
+command allows one list of open items, which for this work is the locked
+bench list, so the miss is written in the README and here. Our own clock
 report reads 57.7 ps at SS on the mean of early and late arrival at the
 registers and SRAM pins, 4.2 ps less; on release 1.1 the two differed by
 2.7 ps.
