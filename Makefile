@@ -60,13 +60,32 @@ check: test
 SIGNOFF_ARGS ?=
 
 # The three releases are signed off in turn, each followed by the own checks
-# of its layout, and every step runs even when an earlier one fails.
+# of its layout, and every step runs even when an earlier one fails. Each
+# release's part is also a target of its own (signoff-1.0, signoff-1.1,
+# signoff-1.2), so that a part can run again after a change that only it reads.
 signoff: layout eco-layout grade-layout
+	status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
+	exit $$status
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+
+signoff-1.0: layout
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top || status=1; \
 	$(MAKE) route-checks own-checks || status=1; \
+	exit $$status
+
+signoff-1.1: eco-layout
+	status=0; \
 	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_eco1 || status=1; \
 	$(MAKE) eco-route-checks eco-own-checks || status=1; \
+	exit $$status
+
+signoff-1.2: grade-layout
+	status=0; \
 	signoff run $(GRADE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_grade || status=1; \
 	$(MAKE) grade-route-checks grade-own-checks || status=1; \
 	exit $$status
