@@ -23,3 +23,18 @@ set clock_port_tune_window 15
 # via stack's pin access.
 set clock_trunk_pin_access 1.0
 set clock_trunk_reroute_rounds 6
+
+# Skew trim on the routed wiring (times in ps): the band around the mean late
+# arrival, the delay that one tuning buffer adds, the sizes that a tuning
+# buffer may take, passes over the tree and rounds of trim and routing, the
+# room that neighbours get to move, and the hold left on the data pins of the
+# registers that a trim delays, a delay cell in front of each pin below it
+set clock_trim_band 22
+set clock_trim_delay 22
+set clock_trim_sizes {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trim_passes 3
+set clock_trim_rounds 2
+set clock_trim_step 0.5
+set clock_trim_room 3.0
+set clock_trim_hold_margin 8
+set clock_trim_hold_cell HB1xp67_ASAP7_75t_L
