@@ -376,3 +376,93 @@ a row says so.
      - 0 (deck)
      - as G2
      - 121,852
+   * - ``grade-02 tr1``
+     - trim trial on G2's routed database: tuning buffers above late branches taken out, early ones delayed at the highest node; skew measure 58.0 ps; dropped
+     - +25.0
+     - 0
+     - +5.0 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 tr2``
+     - trim trial: tuning buffers made stronger instead; 48.6 ps, but 3.3 ps of hold at SS behind 757 delayed registers; dropped
+     - +25.2
+     - 0
+     - +7.0 (FF), +3.3 (SS)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 tr3``
+     - trim trial: early delays only on wholly early branches; 56.5 ps, a rerouted trunk net slower, 2.2 ps of hold at FF; dropped
+     - +25.2
+     - 0
+     - +2.2 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 tr5``
+     - trim trial: no resizing on the trunk, delay cells on 10 scan inputs; 53.3 ps
+     - +23.4
+     - 0
+     - +4.1 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 tr6``
+     - trim trial with a 22 ps band, sizes judged on their own branch; 63.2 ps; dropped
+     - +24.9
+     - 0
+     - +7.5 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 tr7``
+     - trim trial, sizes judged against the neighbours' latest before; 58.4 ps; dropped
+     - +25.1
+     - 0
+     - +7.6 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 tr8``
+     - trim trial, sizes judged on the latest pin below the same driver, in passes; 52.6 ps
+     - +24.9
+     - 0
+     - +7.5 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 G3a``
+     - tr8 as a flow stage, one round, GDS not built; skew measure 56.6 ps
+     - +24.1
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - ``grade-02 G3b``
+     - two rounds, every net of a resized buffer routed again (scratch, from the routed database); 56.5 ps; dropped
+     - +24.5 (before the trunk reroute)
+     - 0
+     - +7.6 (FF)
+     - as G2
+     - not read
+     - not read
+     - not read
+   * - ``grade-02 G3``
+     - release 1.2's layout: G2 with the trim in two rounds, resized buffers keeping their input wire, GDS and views; skew 51.8 ps at SS in our clock report
+     - +23.9
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0, and 0 in the rule check
+     - 42,906
+     - 121,877 (standard cells)
