@@ -68,3 +68,33 @@ unit-top-verilator:
 	  || { tail -20 $(UNIT_BUILD)/top_smoke_verilator.log; exit 1; }
 	grep -E "^(latency|burst|held)" $(UNIT_BUILD)/top_smoke_verilator.log
 	grep -q "^SMOKE PASS" $(UNIT_BUILD)/top_smoke_verilator.log
+
+# STATUS and COUNT reads across the fall of either reset, in Poppy, on release 1.0's RTL
+# and on release 1.1's patched copy
+
+RESET_READ_TB := $(UNIT_ROOT)/tests/unit/reset_read_tb.sv
+ECO_TOP_RTL := $(addprefix $(UNIT_ROOT)/,$(shell cd $(UNIT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+RESET_READ_POPPY := poppy sim --threads 1 --build-threads 4 --seed $(UNIT_SEED) --timescale 1ps/1ps --top reset_read_tb
+
+# A run passes when the simulator exits 0 and the bench prints RESET READ PASS:
+# log, release
+reset_read_verdict = grep -E "^(release|rst_n|reads after|reg_rst_n|requests at|COUNT sampled|latest|RESET READ)" $(1); \
+	grep -q "^RESET READ PASS" $(1) || { grep -m 20 "^MISS" $(1); echo "reset reads of release $(2) failed, see $(1)"; exit 1; }
+
+.PHONY: unit-reset-read unit-reset-read-1.0 unit-reset-read-1.1
+
+unit: unit-reset-read
+
+unit-reset-read: unit-reset-read-1.0 unit-reset-read-1.1
+
+unit-reset-read-1.0:
+	mkdir -p $(UNIT_BUILD)
+	$(RESET_READ_POPPY) $(TOP_RTL) $(TOP_MODELS) $(RESET_READ_TB) > $(UNIT_BUILD)/reset_read_1.0.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/reset_read_1.0.log; exit 1; }
+	$(call reset_read_verdict,$(UNIT_BUILD)/reset_read_1.0.log,1.0)
+
+unit-reset-read-1.1: eco-sources
+	mkdir -p $(UNIT_BUILD)
+	$(RESET_READ_POPPY) $(ECO_TOP_RTL) $(TOP_MODELS) $(RESET_READ_TB) +release_1_1 > $(UNIT_BUILD)/reset_read_1.1.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/reset_read_1.1.log; exit 1; }
+	$(call reset_read_verdict,$(UNIT_BUILD)/reset_read_1.1.log,1.1)
