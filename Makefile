@@ -45,10 +45,11 @@ signoff-early-synth: synth
 equivalence-final: $(FLOW_DIR)/rqe_top.final.v
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/rqe_top.final.v
 
-# What CI runs on every landing: the function checks, then the flow at full
-# size through detailed routing with its checks, then equivalence, for
-# release 1.0, the ECO of release 1.1 and the grade of release 1.2
-test: model-test signoff-function synth place place-checks final route-checks equivalence-final \
+# What CI runs on every landing: the function checks and the reset read test,
+# then the flow at full size through detailed routing with its checks, then
+# equivalence, for release 1.0, the ECO of release 1.1 and the grade of
+# release 1.2
+test: model-test signoff-function unit-reset-read synth place place-checks final route-checks equivalence-final \
 	eco-function eco-route eco-route-slack eco-equivalence \
 	grade-function-ci grade-synth grade-place-checks grade-final grade-route-slack grade-equivalence
 

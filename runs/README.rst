@@ -466,3 +466,12 @@ a row says so.
      - 0, and 0 in the rule check
      - 42,906
      - 121,877 (standard cells)
+   * - ``reset-read-01``
+     - RTL simulation of STATUS and COUNT reads across the fall of either reset, releases 1.0 and 1.1 (review case T4), RESET READ PASS; fails on three broken copies
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
