@@ -222,8 +222,10 @@ text.
      - minor
      - The text now allows it, and bit 21 is promised at 0 only in a read
        that starts once ``rst_n`` has been high for four ``reg_clk`` cycles.
-     - bench run ``order`` (reads after ``rst_n``); the sweep of the fall
-       across a read was run in the review only
+     - bench run ``order`` (reads after ``rst_n``), and the own test
+       ``make unit-reset-read`` outside the locked bench, which sweeps the fall
+       of ``rst_n`` across STATUS and COUNT reads in 250 ps steps on releases
+       1.0 and 1.1 (run record reset read 01)
 
 Release 1.2, the 1.55 GHz grade, was reviewed on its plan before the work
 began, and the RTL change that the grade's tree needed was reviewed when it
@@ -250,7 +252,8 @@ was made (G6).
      - the grade's Liberty clock-tree figures and the integration notes,
        section Release 1.2, the 1.55 GHz grade; port budgets in sign-off
        count from the mean
-       arrival (sign-off grade 02)
+       arrival (sign-off grade 02 on layout G2, release run release 03 on
+       layout G3)
    * - G2
      - The tree gives the east ports almost nothing. A port path's clock cost
        is 5% of its register's insertion plus its offset from the mean, about
@@ -260,8 +263,8 @@ was made (G6).
        the output stage and the ``rep_ready`` fan-out first, then
        ``rep_ready`` registered with a two-entry skid buffer, which adds no
        first-word cycle.
-     - the east group of the grade's setup table (run record grade 01); the
-       layout met it without the skid buffer, so the output and the bench
+     - the east group of the grade's setup table (run records grade 01 and
+       grade 02); the layout met it without the skid buffer, so the output and the bench
        runs are release 1.1's
    * - G3
      - The power goal left no room for closure. Only dynamic power scales with
@@ -272,7 +275,8 @@ was made (G6).
        grade's own post-route IR on both rails decides against 3% (2.82%
        scaled).
      - sign-off ``power`` and ``ir`` of the grade, with power split by clock
-       tree, registers, logic, macros and leakage (sign-off grade 02)
+       tree, registers, logic, macros and leakage (sign-off grade 02 on
+       layout G2, release run release 03 on layout G3)
    * - G4
      - 0.6452 ns is slower than 1.55 GHz, since 1 / 1.55 GHz = 0.64516 ns
        and 0.6452 ns is 1549.9 MHz.
@@ -288,7 +292,7 @@ was made (G6).
      - That path may take one more register stage within the latency bound
        (31 of 40 cycles), with a reason from a report.
      - the grade's setup table and latency bench run; the tree closed the
-       path without the stage (run record grade 01)
+       path without the stage (run records grade 01 and grade 02)
    * - G6
      - A bank read gate clocks 256 registers over up to 220 um in both bands,
        so its branch is the latest in the tree and the tuning delays every

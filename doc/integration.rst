@@ -791,9 +791,10 @@ order, outline, reserved tracks, supply straps and scan modes, so it fits the
 same slot of the chip, and its abstract has release 1.1's pins exactly
 (``make views`` checks them pin for pin). It is a new layout with its own
 clock tree, so everything in these notes that follows from the clock differs,
-as this section gives. Its figures come from the grade's layout (run record
-grade 01, layout G2) and its sign-off (sign-off grade 02), and its hand-off set is built
-into ``build/grade/views``.
+as this section gives. Its figures come from the grade's layout (run records
+grade 01 and grade 02, layout G3) and its sign-off in the release run
+(run record release 03), and its hand-off set is built into
+``build/grade/views``.
 
 Clock
 -----
@@ -824,25 +825,25 @@ packetizer's hold.
      - SRAM pins from the mean
    * - ``clk``
      - SS
-     - 311.5
-     - 337.0
-     - 369.2
-     - 57.7 (57.7)
-     - -12.6 to +14.0
+     - 315.6
+     - 338.5
+     - 367.4
+     - 51.8 (51.8)
+     - -14.1 to +12.5
    * - ``clk``
      - TT
-     - 231.9
-     - 258.0
-     - 288.4
-     - 56.5 (56.5)
-     - -9.3 to +13.2
+     - 235.0
+     - 259.3
+     - 287.3
+     - 52.3 (52.3)
+     - -10.7 to +11.8
    * - ``clk``
      - FF
-     - 186.7
-     - 213.3
+     - 189.9
+     - 214.6
      - 243.1
-     - 56.4 (56.4)
-     - -11.0 to +14.4
+     - 53.3 (53.3)
+     - -11.6 to +13.2
    * - ``reg_clk``
      - SS
      - 157.2
@@ -876,28 +877,28 @@ packetizer's hold.
      - ``reg_clk`` maximum
      - ``reg_clk`` midpoint
    * - SS
-     - 290.6
-     - 364.7
-     - 327.7
+     - 291.7
+     - 362.4
+     - 327.1
      - 137.8
      - 179.0
      - 158.4
    * - TT
-     - 217.8
+     - 218.9
      - 286.1
-     - 252.0
+     - 252.5
      - 104.0
      - 135.7
      - 119.9
    * - FF
-     - 176.1
+     - 177.9
      - 245.9
-     - 211.0
+     - 211.9
      - 84.9
      - 111.6
      - 98.3
 
-At SS the ``clk`` midpoint is 327.7 ps, 85.5 ps before release 1.1's 413.2 ps,
+At SS the ``clk`` midpoint is 327.1 ps, 86.1 ps before release 1.1's 413.2 ps,
 and the ``reg_clk`` midpoint is 23.8 ps later than release 1.1's, because the
 grade's tuning delays the early branches of ``reg_clk`` too. As for release
 1.1, the chip should treat our clock pins as sinks whose insertion is the
@@ -909,14 +910,14 @@ Port budgets and port registers
 The budgets outside the block are release 1.1's, in ps, and count from the
 mean clock arrival at our registers. Sign-off holds the registers on port
 paths within 5% of the period (32.3 ps) of that mean at every corner. In the
-grade they lie within 16.8 ps at SS, 17.2 ps at TT and 18.3 ps
-at FF (sign-off grade 02). The output registers' clock gates hang on the
+grade they lie within 24.8 ps at SS, 19.7 ps at TT and 20.8 ps
+at FF (release 03). The output registers' clock gates hang on the
 trunk ends of the tree for that reason.
 
 Power and IR
 ------------
 
-.. list-table:: Power on the workload run at TT (sign-off grade 02, estimates)
+.. list-table:: Power on the workload run at TT (release 03, estimates)
    :header-rows: 1
 
    * - Part
@@ -927,7 +928,7 @@ Power and IR
      - 189.5 mW
    * - clock tree
      - 8.1 mW
-     - 11.4 mW
+     - 11.5 mW
    * - registers
      - 12.0 mW
      - 12.8 mW
@@ -939,9 +940,9 @@ Power and IR
      - 3.6 mW
    * - total
      - 206.1 mW
-     - 218.2 mW
+     - 218.3 mW
 
-.. list-table:: Static IR drop (sign-off grade 02, at TT, the bumps of release 1.1)
+.. list-table:: Static IR drop (release 03, at TT, the bumps of release 1.1)
    :header-rows: 1
 
    * - Rail
@@ -951,8 +952,8 @@ Power and IR
      - 2.71%
      - 0.29%
    * - VSS
-     - 2.49%
-     - 0.51%
+     - 2.50%
+     - 0.50%
 
 Test
 ----

@@ -918,15 +918,29 @@ whole insertion. The grade's tree is designed from the floorplan instead.
    mean of early and late arrival. The output registers' branches are delayed
    only up to the tree's mean. A window of 20 ps chased the latest pin
    upwards for 42 ps more insertion, so 30 ps it is.
-8. A last stage on the routed database routes again the few trunk nets on
+8. On the routed database, after the routed repairs, a trim works on the
+   late arrival at SS with the routed parasitics, the measure of sign-off's
+   skew figure, in a band of 22 ps around the mean. Tuning buffers above
+   branches later than the band are made stronger, the size that brings a
+   branch lowest while no neighbour under the same driver ends later than
+   the latest did; a buffer fed straight from the trunk keeps its size,
+   since routing a trunk net again made it slower. A branch that lies wholly
+   before the mean and starts before the band gets one tuning buffer more,
+   and each data pin left with less than 8 ps of hold behind a delayed
+   register gets a delay cell. Two rounds run, the second on the wiring
+   that the first routed.
+9. A last stage on the routed database routes again the few trunk nets on
    which the router took a piece of just over a micron below M6, and moves
    the buffer at such a piece towards a free M6 track if that is not enough.
 
-On the release layout the mean insertion is 337.0 ps at SS and the skew
-57.7 ps, against our aims of about 300 and 45 ps (run record grade 01).
 Routing adds 20 to 25 ps to the spread that the tuning leaves, most of it on
-the trees behind clock gates in the north-east stretches, and a second tuning
-on the routed wiring cost more setup than it saved in skew.
+the trees behind clock gates in the north-east stretches. A second tuning on
+the routed wiring ahead of the routed repairs cost more setup than it saved
+in skew (run record grade 01); the trim after them, which cost 1.0 ps of
+setup in the flow's final report, took the skew of our clock report at SS from 57.7 to 51.8 ps
+and sign-off's figure from 61.9 ps to 57.3 ps (run record grade 02).
+On the release layout the mean insertion is 338.5 ps at SS and the skew
+51.8 ps, against our aims of about 300 and 45 ps.
 
 A gate whose registers spread over the die cannot sit among them, so the
 widely spread gates are copied in the grade's RTL, one copy for each region

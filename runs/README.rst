@@ -475,3 +475,12 @@ a row says so.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - ``release-03``
+     - make signoff with the release bars on a clean checkout in its three parts (releases 1.0 and 1.1 at ``04a84b7``, release 1.2 at ``7dc14b5``), SIGNOFF PASS on all three; release 1.2's clock skew figure 57.3 ps
+     - +27.7, +27.6 and +26.6 (sign-off)
+     - 0
+     - +7.5, +7.5 and +7.3 (FF, sign-off)
+     - as route 09, release 02 and G3
+     - 0 (deck) on each
+     - 42,725, 42,726 and 42,906
+     - 122,043, 122,056 and 121,877

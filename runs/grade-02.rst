@@ -186,6 +186,39 @@ register port   +498.5       +457.8       +457.8       0
 all paths       +24.4        +24.9        +23.9        -41.5
 ==============  ===========  ===========  ===========  ================
 
+Sign-off's reading
+------------------
+
+Release 03 signed off G3 under the release bars. Its clock skew figure fell
+from 61.9 to 57.3 ps at SS (59.4 to 55.2 ps at TT, 58.7 to 55.4 ps at FF),
+under the 60 ps of the requirements, but by less than our measure, which
+fell from 62.2 to 53.5 ps. Sign-off's latest registers moved little
+(371.1 to 370.9 ps); its earliest went from 309.3 to 313.6 ps.
+
+Pin by pin, sign-off's late arrivals on G3 lie 2.0 to 14.4 ps before ours
+without derates (8.9 ps on average, 2.0 ps standard deviation), and the
+difference follows the branch:
+
+====================================================  ==========  ==========
+Branch                                                Ours        Sign-off
+====================================================  ==========  ==========
+slot 6, group 3, gate 2 copy, behind a resized        375.6       370.9
+buffer (sign-off's latest)
+slot 6, group 0, gate 0 copy, behind two tuning       326.6       313.6
+buffers on gate tap 2 (sign-off's earliest)
+slot 3, group 1 registers (our latest)                376.8       366.0
+====================================================  ==========  ==========
+
+So the trim sorted the branches by a measure whose per-branch error is as
+large as the spread that it removed. Two differences are known. Sign-off's
+extraction sets the cut layers' resistance to the platform's via values
+before it runs, which the flow's extraction does not do. And on the same
+parasitics (sign-off's of G2) our timer read the spread 1.5 ps wider than
+sign-off's and the two ends 8.5 and 10.1 ps later, so the timing setup
+differs too. The next step is to judge the trim on an extraction with the
+platform's via resistances. It was not run, since a layout change needs a
+whole sign-off again.
+
 .. image:: grade-02.png
 
 Not checked
@@ -193,6 +226,7 @@ Not checked
 
 The trials ran as scratch scripts on G2's database and are not rebuilt by
 ``make``; the stage that came of them is. Sign-off's figures for G3 are in
-the sign-off record of ``make signoff`` (run record release 03). The skew aim
+run record release 03. The cause of the per-branch difference between our
+measure and sign-off's was not settled. The skew aim
 of 45 ps is not met, and the insertion aim of about 300 ps is not met
 (338.5 ps).
