@@ -484,3 +484,12 @@ a row says so.
      - 0 (deck) on each
      - 42,725, 42,726 and 42,906
      - 122,043, 122,056 and 121,877
+   * - ``signoff-grade-03``
+     - whole sign-off with the record of the grade on G3, SIGNOFF PASS; the same figures as release 03
+     - +26.6 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - as G3
+     - 0 (deck)
+     - as G3
+     - 121,877

@@ -66,8 +66,8 @@ Not checked
 
 The rule deck samples the die's windows, LVS traces metal only, and the SRAM,
 power and IR figures rest on the typical-only macro views, for all three
-layouts. Release 1.2's figures were not written to ``runs/signoff.csv`` in a
-run of their own; the record there is sign-off grade 02's, of layout G2. The
+layouts. Release 1.2's figures were written to ``runs/signoff.csv`` by a run of
+their own after this one (sign-off grade 03). The
 mutant check passed on each release, with the control mutants of the default
 draw that have survived the locked bench since the RTL freeze: two on
 releases 1.0 and 1.1, and one of them (a reset constant of a slot's landing

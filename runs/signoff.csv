@@ -33,17 +33,17 @@ rqe_top_eco1,timed_endpoints,73610
 rqe_top_eco1,wire_length_um,1.34298e+06
 rqe_top_grade,bench_first_word_cycles,31
 rqe_top_grade,bench_repair_gbps,276.7
-rqe_top_grade,cell_area_um2,17908.4
+rqe_top_grade,cell_area_um2,17913.2
 rqe_top_grade,core_area_um2,60842.3
 rqe_top_grade,die_area_um2,63126.2
 rqe_top_grade,die_aspect,2
 rqe_top_grade,excepted_endpoints,5244
 rqe_top_grade,exceptions,16
-rqe_top_grade,hold_slack_ns,0.008139
+rqe_top_grade,hold_slack_ns,0.007283
 rqe_top_grade,max_delays_ns,10.6451
 rqe_top_grade,period_ns,0.6451
-rqe_top_grade,power_mw,218.203
+rqe_top_grade,power_mw,218.309
 rqe_top_grade,setup_slack_ns,0.026567
 rqe_top_grade,synth_cells,87691
 rqe_top_grade,timed_endpoints,74152
-rqe_top_grade,wire_length_um,1.35957e+06
+rqe_top_grade,wire_length_um,1.35991e+06
