@@ -5,8 +5,12 @@ FLOW_NETLIST ?= build/synth/rqe_top.synth.v
 FLOW_SDC ?= constraints/rqe_top_func.sdc
 FLOW_THREADS := 8
 FLOW_STAMPS := $(FLOW_DIR)/stamps
-# A variant's settings file and clock tree script, empty and stock for the releases
+# A variant's settings file, the files that it sources, and its stage scripts,
+# empty and stock for the releases
 FLOW_VARIANT ?=
+FLOW_VARIANT_FILES ?=
+# The global placement script comes first, and the files that it sources after it
+FLOW_GLOBAL_SCRIPT ?= flow/global_place.tcl
 FLOW_CTS_SCRIPT ?= flow/clock_tree.tcl
 FLOW_ECO_SCRIPT ?= flow/eco.tcl
 # Constraints of each mode, for the checks and views of the routed design
@@ -16,7 +20,8 @@ MODE_SDC_shift ?= constraints/rqe_top_shift.sdc
 FLOW_ENV := FLOW_RESULTS=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath tools/hooks) \
 	FLOW_VARIANT=$(if $(FLOW_VARIANT),$(abspath $(FLOW_VARIANT)))
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rules.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_VARIANT)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rules.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_VARIANT) \
+	$(FLOW_VARIANT_FILES)
 
 # A stage's inputs are compared by content: a stamp is rewritten, and its
 # time moves, only when the sum of its file changes.
@@ -54,8 +59,9 @@ $(FLOW_DIR)/4_pdn.odb: $(call stamp,$(FLOW_DIR)/3_pins.odb $(FLOW_COMMON) flow/p
 $(FLOW_DIR)/5_scan.odb: $(call stamp,$(FLOW_DIR)/4_pdn.odb $(FLOW_COMMON) flow/scan_replace.tcl)
 	$(call run_stage,scan_replace,flow/scan_replace.tcl)
 
-$(FLOW_DIR)/6_global.odb: $(call stamp,$(FLOW_DIR)/5_scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/global_place.tcl)
-	$(call run_stage,global_place,flow/global_place.tcl)
+$(FLOW_DIR)/6_global.odb: $(call stamp,$(FLOW_DIR)/5_scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/global_place.tcl \
+		$(FLOW_GLOBAL_SCRIPT))
+	$(call run_stage,global_place,$(firstword $(FLOW_GLOBAL_SCRIPT)))
 
 $(FLOW_DIR)/7_stitch.odb: $(call stamp,$(FLOW_DIR)/6_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl)
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl)
@@ -159,7 +165,7 @@ $(FLOW_DIR)/rqe_top.final.gds: $(FLOW_DIR)/rqe_top.final.def flow/gds_merge.py
 	@tail -1 $(FLOW_DIR)/gds.log
 
 .PHONY: cts repair global-route route eco final gds layout route-pictures check-clocks \
-	check-rules-final route-drc route-slack route-checks route-signoff ir
+	check-rules-final route-drc route-slack route-checks route-signoff ir setup-groups
 
 cts: $(FLOW_DIR)/9_cts.odb
 repair: $(FLOW_DIR)/10_repair.odb
@@ -215,6 +221,13 @@ route-checks: route-drc route-slack check-rules-final check-clocks
 route-signoff: layout
 	signoff run signoff/rqe_top.toml --only slack,electrical,clocks,routing,placement,macros,grid,power,ir \
 		--out build/signoff-route -j 4
+
+# Worst setup paths by group on the final database at SS, with its parasitics
+setup-groups: $(FLOW_DIR)/14_final.odb
+	$(FLOW_ENV) GROUPS_LAYOUT=$(FLOW_DIR)/14_final.odb GROUPS_SPEF=$(FLOW_DIR)/rqe_top.SS.spef GROUPS_CORNER=SS \
+		GROUPS_SDC=$(FLOW_SDC) GROUPS_REPORT=$(FLOW_DIR)/setup_groups.rpt \
+		laypnr -threads $(FLOW_THREADS) -no_splash -exit scripts/setup_groups.tcl > $(FLOW_DIR)/setup_groups.log 2>&1; \
+		status=$$?; tail -3 $(FLOW_DIR)/setup_groups.log; [ $$status -eq 0 ] && sed -n '1,/^$$/p;/^group/,/^$$/p' $(FLOW_DIR)/setup_groups.rpt
 
 # First look at static IR drop, fed at the bump points of the sign-off configuration
 ir: $(FLOW_DIR)/14_final.odb

@@ -98,3 +98,41 @@ unit-reset-read-1.1: eco-sources
 	$(RESET_READ_POPPY) $(ECO_TOP_RTL) $(TOP_MODELS) $(RESET_READ_TB) +release_1_1 > $(UNIT_BUILD)/reset_read_1.1.log 2>&1 \
 	  || { tail -20 $(UNIT_BUILD)/reset_read_1.1.log; exit 1; }
 	$(call reset_read_verdict,$(UNIT_BUILD)/reset_read_1.1.log,1.1)
+
+# Release 1.3's SRAM clock gates, in Poppy: the latency run passes on its RTL with the
+# gate checks armed, and fails with the right check on every copy in which a gate's
+# enable is tied high. Such a copy changes nothing at the ports.
+
+SRAM_GATE_DIR := $(UNIT_ROOT)/build/unit/sram-gates
+SRAM_GATE_MUTANTS := $(UNIT_ROOT)/tests/unit/sram_gate_mutants.txt
+SRAM_GATE_NAMES = $(shell awk -F '\t' '!/^#/ && NF { print $$1 }' $(SRAM_GATE_MUTANTS))
+SRAM_GATE_POPPY := poppy sim --threads 1 --build-threads 4 --seed $(UNIT_SEED) --timescale 1ns/1ps --top rqe_tb \
+  +test=latency +seed=$(UNIT_SEED) +period_ns=0.6451
+
+# Bench, models and release 1.3's RTL, with the RTL taken from a folder: list, RTL folder
+sram_gate_files = { printf '%s\n' $(UNIT_ROOT)/build/lp/src/tb/rqe_ref_pkg.sv $(UNIT_ROOT)/build/lp/src/tb/rqe_tb.sv; \
+  for file in $(notdir $(LP_SYNTH_RTL)); do echo $(2)/$$file; done; \
+  printf '%s\n' $(BENCH_MODELS); } > $(1)
+
+.PHONY: unit-sram-gates
+
+unit: unit-sram-gates
+
+unit-sram-gates: $(LP_SOURCES)
+	mkdir -p $(SRAM_GATE_DIR)
+	$(call sram_gate_files,$(SRAM_GATE_DIR)/files.f,$(UNIT_ROOT)/build/lp/src/rtl)
+	$(SRAM_GATE_POPPY) -f $(SRAM_GATE_DIR)/files.f > $(SRAM_GATE_DIR)/lp.log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] && grep -v '^- ' $(SRAM_GATE_DIR)/lp.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(SRAM_GATE_DIR)/lp.log; echo "release 1.3 RTL failed"; exit 1; }
+	@echo "release 1.3 RTL: BENCH PASS with every gate check"
+	@for name in $(SRAM_GATE_NAMES); do \
+	  check=$$(python3 scripts/mutant_copy.py $(SRAM_GATE_MUTANTS) $$name $(UNIT_ROOT)/build/lp/src/rtl \
+	    $(SRAM_GATE_DIR)/$$name/rtl) || exit 1; \
+	  $(call sram_gate_files,$(SRAM_GATE_DIR)/$$name/files.f,$(SRAM_GATE_DIR)/$$name/rtl); \
+	  $(SRAM_GATE_POPPY) -f $(SRAM_GATE_DIR)/$$name/files.f > $(SRAM_GATE_DIR)/$$name/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "Scope: .*\.$$check$$" $(SRAM_GATE_DIR)/$$name/run.log; then \
+	    echo "gate $$name tied open: fails with $$check"; \
+	  else \
+	    echo "gate $$name tied open: not caught by $$check (exit $$status), see $(SRAM_GATE_DIR)/$$name/run.log"; exit 1; \
+	  fi; \
+	done

@@ -4,6 +4,8 @@
 VIEWS_DIR := $(FLOW_DIR)/views
 HANDOFF_DIR ?= build/views
 HANDOFF_MODES := func shift
+# Files that a variant's set adds, such as release 1.3's spare cell list
+HANDOFF_EXTRA ?=
 VIEWS_TECH_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef
 VIEWS_FINAL := $(FLOW_DIR)/14_final.odb $(FLOW_COMMON)
 
@@ -78,7 +80,8 @@ $(FLOW_DIR)/pictures/abstract-block.png: $(VIEWS_DIR)/rqe_top.lef flow/abstract_
 # only once every check of the set has passed.
 HANDOFF_FILES := rqe_top.gds rqe_top.def rqe_top.v rqe_top.lef \
 	$(foreach corner,$(FLOW_CORNERS),rqe_top.$(corner).lib rqe_top.$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),rqe_top.$(mode).sdc) rqe_top.rules.rpt rqe_top.scan_chains.txt
+	$(foreach mode,$(HANDOFF_MODES),rqe_top.$(mode).sdc) rqe_top.rules.rpt rqe_top.scan_chains.txt \
+	$(HANDOFF_EXTRA)
 
 define copy
 	@mkdir -p $(dir $@)
@@ -95,6 +98,17 @@ $(HANDOFF_DIR)/rqe_top.rules.rpt: $(FLOW_DIR)/rules.rpt
 	$(copy)
 $(HANDOFF_DIR)/rqe_top.scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
 	$(copy)
+
+$(HANDOFF_DIR)/rqe_top.spare_cells.txt: $(FLOW_DIR)/spare_cells.txt
+	$(copy)
+
+# Spare cells with their places, chains and ties, from the final database
+$(FLOW_DIR)/spare_cells.txt: $(call stamp,$(FLOW_DIR)/14_final.odb scripts/spare_cells.tcl) $(FLOW_DIR)/scan_chains.txt
+	CHECK_LAYOUT=$(FLOW_DIR)/14_final.odb CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SPARE_LIST=$@.part \
+		laypnr -no_splash -exit scripts/spare_cells.tcl > $(FLOW_DIR)/spare_cells.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/spare_cells.log; exit 1; }
+	@grep "^spare_cells:" $(FLOW_DIR)/spare_cells.log | tail -3
+	mv $@.part $@
 
 # The scan stitch stage writes the chain list beside its database
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_stitch.odb
@@ -115,10 +129,11 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(VIEWS_D
 	mv $@.part $@
 	@cat $@
 
-.PHONY: views view-arcs rules-report abstract-picture
+.PHONY: views view-arcs rules-report abstract-picture spare-cells
 
 views: $(HANDOFF_DIR)/MANIFEST
 view-arcs: $(foreach corner,$(FLOW_CORNERS),$(VIEWS_DIR)/arcs.$(corner).rpt)
 rules-report: $(FLOW_DIR)/rules.rpt
 	@cat $<
+spare-cells: $(FLOW_DIR)/spare_cells.txt
 abstract-picture: $(FLOW_DIR)/pictures/abstract-block.png
