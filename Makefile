@@ -21,11 +21,20 @@ GRADE_RTL_FILES := $(sort $(wildcard grade/rtl/*.sv))
 GRADE_SOURCES := $(GRADE_DIR)/src/sources.md5
 GRADE_BENCH_TB := $(GRADE_DIR)/src/tb/rqe_ref_pkg.sv $(GRADE_DIR)/src/tb/rqe_tb.sv
 
+# Release 1.3, the low-power 1.55 GHz grade: release 1.2's RTL with gated SRAM
+# clocks, in a new layout with spare cells
+LP_DIR := build/lp
+LP_CONFIG := signoff/rqe_top_lp.toml
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_SOURCES := $(LP_DIR)/src/sources.md5
+LP_BENCH_TB := $(LP_DIR)/src/tb/rqe_ref_pkg.sv $(LP_DIR)/src/tb/rqe_tb.sv
+
 # Tool-specific stages. The ECO's and the grade's come last, since they build
 # on the others.
-include $(sort $(filter-out tools/eco.mk tools/grade.mk,$(wildcard tools/*.mk tools/*/*.mk))) tools/eco.mk tools/grade.mk
+include $(sort $(filter-out tools/eco.mk tools/grade.mk tools/lp.mk,$(wildcard tools/*.mk tools/*/*.mk))) \
+	tools/eco.mk tools/grade.mk tools/lp.mk
 
-.PHONY: all test check model-test signoff-function signoff-early-synth equivalence-final signoff
+.PHONY: all test check model-test signoff-function signoff-early-synth equivalence-final signoff released-layouts
 
 all: synth place place-pictures
 
@@ -46,32 +55,55 @@ equivalence-final: $(FLOW_DIR)/rqe_top.final.v
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/rqe_top.final.v
 
 # What CI runs on every landing: the function checks and the reset read test,
-# then the flow at full size through detailed routing with its checks, then
-# equivalence, for release 1.0, the ECO of release 1.1 and the grade of
-# release 1.2
-test: model-test signoff-function unit-reset-read synth place place-checks final route-checks equivalence-final \
-	eco-function eco-route eco-route-slack eco-equivalence \
-	grade-function-ci grade-synth grade-place-checks grade-final grade-route-slack grade-equivalence
+# then each release's flow at full size through detailed routing with its
+# checks, then equivalence, for release 1.0, the ECO of release 1.1 and the
+# grades of releases 1.2 and 1.3. The four parts run side by side, each in
+# order within itself, and every flow keeps its pinned thread count.
+TEST_PARTS := test-function test-1.0 test-1.2 test-1.3
+
+test:
+	$(MAKE) -j $(words $(TEST_PARTS)) --output-sync=target $(TEST_PARTS)
 
 check: test
+
+.PHONY: $(TEST_PARTS)
+
+test-function:
+	$(MAKE) -j 1 model-test signoff-function unit-reset-read eco-function
+
+test-1.0:
+	$(MAKE) -j 1 synth place place-checks final route-checks equivalence-final \
+		eco-route eco-route-slack eco-equivalence
+
+test-1.2:
+	$(MAKE) -j 1 grade-function-ci grade-synth grade-place-checks grade-final grade-route-slack grade-equivalence
+
+test-1.3:
+	$(MAKE) -j 1 lp-function-ci lp-synth lp-place-checks lp-final lp-route-slack lp-equivalence
 
 # Whole sign-off of the level from a clean checkout: every stage to GDS and the
 # hand-off views, the sign-off command, then the project's own checks. A
 # release run adds SIGNOFF_ARGS=--release, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-# The three releases are signed off in turn, each followed by the own checks
-# of its layout, and every step runs even when an earlier one fails. Each
-# release's part is also a target of its own (signoff-1.0, signoff-1.1,
-# signoff-1.2), so that a part can run again after a change that only it reads.
-signoff: layout eco-layout grade-layout
+# Each release is signed off and followed by the own checks of its layout,
+# and every step runs even when an earlier one fails. Each release's part is
+# also a target of its own (signoff-1.0 to signoff-1.3), so that a part can
+# run again after a change that only it reads. The earlier releases' final
+# DEFs are compared with their released hashes first.
+SIGNOFF_PARTS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+
+signoff: layout eco-layout grade-layout lp-layout
 	status=0; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) released-layouts || status=1; \
+	for part in $(SIGNOFF_PARTS); do $(MAKE) $$part || status=1; done; \
 	exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+# The released layouts of releases 1.0, 1.1 and 1.2 must come out exactly
+released-layouts:
+	sha256sum --check --strict releases.sha256
+
+.PHONY: $(SIGNOFF_PARTS)
 
 signoff-1.0: layout
 	status=0; \
@@ -89,6 +121,12 @@ signoff-1.2: grade-layout
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_grade || status=1; \
 	$(MAKE) grade-route-checks grade-own-checks || status=1; \
+	exit $$status
+
+signoff-1.3: lp-layout
+	status=0; \
+	signoff run $(LP_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_lp || status=1; \
+	$(MAKE) lp-route-checks lp-own-checks || status=1; \
 	exit $$status
 
 # Release 1.1 ECO
@@ -130,7 +168,14 @@ $(GRADE_SOURCES): $(GRADE_DIR)/src/copied
 $(GRADE_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
 	$(call patched_sources,$(GRADE_DIR),$(ECO_PATCHES) $(GRADE_PATCHES),$(GRADE_RTL_FILES))
 
-.PHONY: eco-sources eco-function grade-sources grade-function grade-function-ci
+# Release 1.3: release 1.2's sources with the low-power patches on top
+$(LP_SOURCES): $(LP_DIR)/src/copied
+	@test -f $@
+
+$(LP_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(LP_DIR),$(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES),$(GRADE_RTL_FILES))
+
+.PHONY: eco-sources eco-function grade-sources grade-function grade-function-ci lp-sources lp-function lp-function-ci
 
 grade-sources: $(GRADE_SOURCES)
 
@@ -143,6 +188,15 @@ grade-function: $(GRADE_SOURCES)
 # in the whole sign-off
 grade-function-ci: $(GRADE_SOURCES)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff-function-grade
+
+lp-sources: $(LP_SOURCES)
+
+# Function checks of the sign-off command on release 1.3, at the grade's period
+lp-function: $(LP_SOURCES)
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function-lp
+
+lp-function-ci: $(LP_SOURCES)
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 4 --out build/signoff-function-lp
 
 eco-sources: $(ECO_SOURCES)
 

@@ -308,3 +308,77 @@ was made (G6).
      - the grade's synthesis (16,810 registers under release 1.1's names,
        394 copies), our equivalence check of the grade's synthesized and
        routed netlists, and the grade's bench, coverage and mutants
+
+Release 1.3, the low-power grade of release 1.2, was reviewed on its plan
+before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - L1
+     - A gate's enable has about 60 ps less than the macro's enable had. The
+       gate's clock arrives 55 to 62 ps before the macro's pin, and its
+       enable setup is 45 to 55 ps, so an enable that only just met the
+       macro misses the gate.
+     - serious
+     - Each enable's slack at the macro pin was read on release 1.2's
+       database before the RTL changed. The banks' registered enables
+       (154.6 ps and more at SS), the V tables' (90.8 ps), the request
+       queue's (190.3 ps) and the reorder buffer's write enable (301.8 ps)
+       drive their gates. The reorder buffer's read enable had 28.0 ps, so
+       its read clocks take a registered superset (a word is stored or was
+       written a cycle before), and ``rep_ready`` reaches neither.
+     - the enable slack table in run record lp 01, and the ``gate_enable``
+       group of the setup table with the east group (run record lp 02)
+   * - L2
+     - Spare flops as first planned are not in the kit and break full scan.
+       Unclocked flops with tied inputs stand off the 16 chains.
+     - serious
+     - Spare scan flops (the kit's SDFHx1) are stitched into the chains with
+       D tied low and the clock on the nearest leaf. A fix that needs a
+       reset takes a spare NOR2.
+     - scan shift through every chain of release 1.3, sign-off
+       ``constrained`` and ``clocks``, and the spare cell list of the
+       hand-off set (run record lp 02)
+   * - L3
+     - Gates in the shared wrappers change releases 1.0 to 1.2, whose
+       netlists and DEFs would then no longer come out.
+     - minor
+     - Release 1.3's changes are a patch on a copy of release 1.2's
+       sources, and its layout scripts and settings are its own. A shared
+       script changes only where release 1.2's result stays the same.
+     - ``make released-layouts``, which ``make signoff`` runs first, with the
+       three released DEF hashes
+   * - L4
+     - The locked bench cannot count the enables, since it reports only the
+       throughput and latency figures.
+     - minor
+     - An own script counts each macro enable's high cycles in a dump of the
+       workload run on release 1.2's RTL (``make enable-duty``).
+     - the duty table in run record lp 01, which agrees with sign-off's
+       activity on every pin
+   * - L5
+     - The power split does not add up: the parts summed to 221.8 mW against
+       218.3 mW signed off.
+     - minor
+     - Every row comes from sign-off's per-instance list with the limits'
+       macro loads, and the rows sum to the total. Sign-off's group figures
+       already hold their own leakage, so a separate leakage row counted
+       3.6 mW twice.
+     - the power tables of the integration notes and run record lp 01
+   * - L6
+     - A gate enable tied high changes nothing at the ports, because the
+       macro's enable still holds the access.
+     - minor
+     - An assertion beside each gate fails when its clock pulses without an
+       access outside shift (without the read clock's superset for the
+       reorder buffer's read port), and the reorder buffer checks that
+       superset in both directions.
+     - ``make unit-sram-gates``, in which all six ways to tie a gate open
+       fail with their check, and sign-off's mutants of release 1.3
