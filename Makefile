@@ -57,19 +57,24 @@ equivalence-final: $(FLOW_DIR)/rqe_top.final.v
 # What CI runs on every landing: the function checks and the reset read test,
 # then each release's flow at full size through detailed routing with its
 # checks, then equivalence, for release 1.0, the ECO of release 1.1 and the
-# grades of releases 1.2 and 1.3. The four parts run side by side, each in
+# grades of releases 1.2 and 1.3. The five parts run side by side, each in
 # order within itself, and every flow keeps its pinned thread count.
-TEST_PARTS := test-function test-1.0 test-1.2 test-1.3
+TEST_PARTS := test-function-1.0 test-function-1.1 test-1.0 test-1.2 test-1.3
 
+# The patched sources are shared between parts, so they come first
 test:
+	$(MAKE) -j 1 eco-sources grade-sources lp-sources
 	$(MAKE) -j $(words $(TEST_PARTS)) --output-sync=target $(TEST_PARTS)
 
 check: test
 
 .PHONY: $(TEST_PARTS)
 
-test-function:
-	$(MAKE) -j 1 model-test signoff-function unit-reset-read eco-function
+test-function-1.0:
+	$(MAKE) -j 1 model-test signoff-function unit-reset-read
+
+test-function-1.1:
+	$(MAKE) -j 1 unit-sram-gates eco-function
 
 test-1.0:
 	$(MAKE) -j 1 synth place place-checks final route-checks equivalence-final \
@@ -86,17 +91,22 @@ test-1.3:
 # release run adds SIGNOFF_ARGS=--release, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-# Each release is signed off and followed by the own checks of its layout,
-# and every step runs even when an earlier one fails. Each release's part is
-# also a target of its own (signoff-1.0 to signoff-1.3), so that a part can
-# run again after a change that only it reads. The earlier releases' final
-# DEFs are compared with their released hashes first.
+# The four layouts are built side by side up to their final databases, then
+# their GDS and views in turn. Each release is signed off and followed by the
+# own checks of its layout, SIGNOFF_JOBS parts at a time, and every step runs
+# even when an earlier one fails. Each release's part is also a target of its
+# own (signoff-1.0 to signoff-1.3), so that a part can run again after a
+# change that only it reads. The earlier releases' final DEFs are compared
+# with their released hashes first.
 SIGNOFF_PARTS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+SIGNOFF_JOBS ?= 2
 
-signoff: layout eco-layout grade-layout lp-layout
+signoff:
+	$(MAKE) -j 4 final eco-final grade-final lp-final
+	$(MAKE) -j 1 layout eco-layout grade-layout lp-layout
 	status=0; \
 	$(MAKE) released-layouts || status=1; \
-	for part in $(SIGNOFF_PARTS); do $(MAKE) $$part || status=1; done; \
+	$(MAKE) -j $(SIGNOFF_JOBS) -k $(SIGNOFF_PARTS) || status=1; \
 	exit $$status
 
 # The released layouts of releases 1.0, 1.1 and 1.2 must come out exactly
@@ -108,25 +118,25 @@ released-layouts:
 signoff-1.0: layout
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top || status=1; \
-	$(MAKE) route-checks own-checks || status=1; \
+	$(MAKE) -j 1 route-checks own-checks || status=1; \
 	exit $$status
 
 signoff-1.1: eco-layout
 	status=0; \
 	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_eco1 || status=1; \
-	$(MAKE) eco-route-checks eco-own-checks || status=1; \
+	$(MAKE) -j 1 eco-route-checks eco-own-checks || status=1; \
 	exit $$status
 
 signoff-1.2: grade-layout
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_grade || status=1; \
-	$(MAKE) grade-route-checks grade-own-checks || status=1; \
+	$(MAKE) -j 1 grade-route-checks grade-own-checks || status=1; \
 	exit $$status
 
 signoff-1.3: lp-layout
 	status=0; \
 	signoff run $(LP_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/rqe_top_lp || status=1; \
-	$(MAKE) lp-route-checks lp-own-checks || status=1; \
+	$(MAKE) -j 1 lp-route-checks lp-own-checks || status=1; \
 	exit $$status
 
 # Release 1.1 ECO

@@ -917,15 +917,21 @@ trunk ends of the tree for that reason.
 Power and IR
 ------------
 
-.. list-table:: Power on the workload run at TT (release 03, estimates)
+.. list-table:: Power on the workload run at TT, by part, from sign-off's per-instance list with the limits' macro loads (sign-off ECO 02 and sign-off grade 03, estimates)
    :header-rows: 1
 
    * - Part
      - Release 1.1
      - Release 1.2
-   * - SRAM macros
-     - 181.8 mW
-     - 189.5 mW
+   * - SRAM clock pins (29)
+     - 112.9 mW
+     - 120.8 mW
+   * - macro loads of the limits for the IR analysis
+     - 65.0 mW
+     - 65.0 mW
+   * - macro enable and data pins, and macro leakage
+     - 3.8 mW
+     - 3.8 mW
    * - clock tree
      - 8.1 mW
      - 11.5 mW
@@ -933,14 +939,18 @@ Power and IR
      - 12.0 mW
      - 12.8 mW
    * - logic
-     - 4.2 mW
-     - 4.4 mW
-   * - leakage
-     - 3.5 mW
-     - 3.6 mW
+     - 3.9 mW
+     - 4.1 mW
+   * - cell leakage
+     - 0.3 mW
+     - 0.4 mW
    * - total
      - 206.1 mW
      - 218.3 mW
+
+Each row is taken once, rounded to 0.1 mW. The earlier form of this table
+counted the leakage twice, once in each group and once in its own row, and
+summed 3.5 mW over the total (run record lp 01).
 
 .. list-table:: Static IR drop (release 03, at TT, the bumps of release 1.1)
    :header-rows: 1

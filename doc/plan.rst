@@ -976,3 +976,91 @@ symbol per six cycles, 1024 x 1.55 / 6 = 264.5 Gb/s. Power on the workload
 rises with frequency, from 206.1 mW to about 220.3 mW, and the goal is
 225 mW to leave about 2% for the cells that closure adds. The grade's own
 post-route IR analysis on both rails decides against the 3% limit.
+
+Release 1.3: the low-power 1.55 GHz grade
+=========================================
+
+Release 1.3 is release 1.2 with its power recovered, for the same slot of
+the chip. The level, ports, pin positions and order, the outline, the
+reserved tracks, the 25 macros, ``NUM_SLOTS`` = 7, the modes, the period of
+0.6451 ns, the port budgets, the function and the 40-cycle bound all stay.
+It is a new layout of release 1.2's RTL with gated SRAM clocks, and it
+carries spare cells so that a later fix can be metal-only. Releases 1.0 to
+1.2 still rebuild exactly from the same checkout, since every change reaches
+release 1.3 alone, as a patch on a copy of release 1.2's sources and as
+layout settings of its own.
+
+Where the power goes
+--------------------
+
+On release 1.2's workload run at TT, 120.8 of 218.3 mW go into the 29 SRAM
+clock pins. Each pin takes 1.345 pJ an edge whatever its enable is, 4.16 mW
+at 1.5501 GHz. The limits add a fixed 65.0 mW to the macros for the IR
+analysis, and the tree, registers, logic and leakage take the other 32.5 mW.
+Run record lp 01 gives every row from sign-off's per-instance list.
+
+SRAM clock gates
+----------------
+
+Each SRAM clock pin gets a clock gate that opens only in a cycle in which its
+macro is accessed, enabled by the signal that drives the macro's enable,
+which stays connected. The measured duties on the workload run are low,
+because the bench configures the block for most of the run before traffic
+starts:
+
+=====================  ==========  ==========  ==========================
+Macros                 Pins        Whole run   Traffic only
+=====================  ==========  ==========  ==========================
+banks, 256x128         16          8.5%        58%
+V tables, 256x32       4           12.6%       83%
+request queue, 64x28   1           4.3%        29%
+reorder buffer write   4           8.5%        58%
+reorder buffer read    4           7.5%        51% (the gate's superset
+                                               runs somewhat more)
+=====================  ==========  ==========  ==========================
+
+The V tables are gated too, since their duty is far below the 90% at which a
+gate would gain nothing. Sign-off's power averages over the whole run, so the
+gates should take the pins from 120.8 mW to about 11 mW, for about 110 mW in
+all, against a goal of 195 mW and an aim of 185 mW.
+
+A gate's clock comes a gate delay ahead of its macro's, about 55 to 62 ps at
+SS, so its enable has about 60 ps less than the macro's enable had. The
+banks' enables are their SRAM port registers, and the other enables had 90 ps
+or more at the macro pins of release 1.2, except the reorder buffer's read
+enable, which had 28 ps. Its gate takes a registered superset, set after a
+cycle in which any word was stored or written. The gate enables form their
+own group in the setup table. In ``shift`` the gates open on ``scan_en``, as
+every gate of the design does, so the SRAMs are clocked in every shift cycle
+as in release 1.2.
+
+A gate held open changes nothing at the ports, so each gate has an assertion
+that fails when its clock rises without an access outside shift.
+
+Spare cells
+-----------
+
+About 0.5% of the instances are spares, in four clusters in each of the 16
+regions of the tree, placed after global placement. A cluster holds two
+NAND2, two NOR2, an INV, a BUF, an AOI21, an AOI22 and two scan flops, with
+a tie-low and a tie-high cell. Each gate input is tied to the level that lets
+the other inputs through, so a fix can leave unused inputs on their ties. The
+kit has no MUX2, and an AOI22 with a spare INV stands in for one. The spare
+flops are the kit's SDFHx1 with D tied low, stitched into the chains with
+their clock on the nearest leaf, so a fix routes no clock. They have no
+reset, and a fix that needs one takes a spare NOR2 as the functional flops
+do. The gates and tie cells are marked do-not-touch, so repair leaves them
+alone.
+
+Clock tree and skew
+-------------------
+
+The tree is release 1.2's design, with each SRAM gate on its region's gate
+tap beside its macro's clock pin. Sign-off's skew figure takes the register
+clock pins at the midpoint of early and late arrival, on its own extraction.
+Release 1.2's trim read the branches on the router's extraction and on the
+late arrival, which put them 2 to 14 ps away from sign-off's figure, branch
+by branch. Release 1.3's routed repair and final stage extract as sign-off
+does and rank branches by sign-off's measure, which reads every branch of
+release 1.2's layout within 0.3 ps of sign-off at every corner. We aim at
+50 ps of skew or less by sign-off's figure, with the 60 ps limit unchanged.

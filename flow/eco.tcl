@@ -4,10 +4,16 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 open_stage 12_route $repair_corners built
 
 # The kit has one set of extraction rules, so every corner reads the same file.
+# A variant may extract as sign-off does, from the DEF.
 proc extract {} {
     global platform_dir results_dir repair_corners
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $results_dir/eco.spef
+    if {[info procs run_signoff_extraction] ne ""} {
+        write_def $results_dir/eco.def
+        run_signoff_extraction $results_dir/eco.def $results_dir/eco.spef
+    } else {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $results_dir/eco.spef
+    }
     foreach corner $repair_corners {
         read_spef -corner $corner $results_dir/eco.spef
     }

@@ -17,11 +17,19 @@ write_verilog $results_dir/rqe_top.final.v
 
 # Parasitics
 # The kit has one set of extraction rules, so the three corners' files hold
-# the same values.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $report_corners {
-    write_spef $results_dir/rqe_top.$corner.spef
-    read_spef -corner $corner $results_dir/rqe_top.$corner.spef
+# the same values. A variant may extract as sign-off does, from the DEF.
+if {[info procs run_signoff_extraction] ne ""} {
+    run_signoff_extraction $results_dir/rqe_top.final.def $results_dir/rqe_top.spef
+    foreach corner $report_corners {
+        file copy -force $results_dir/rqe_top.spef $results_dir/rqe_top.$corner.spef
+        read_spef -corner $corner $results_dir/rqe_top.$corner.spef
+    }
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    foreach corner $report_corners {
+        write_spef $results_dir/rqe_top.$corner.spef
+        read_spef -corner $corner $results_dir/rqe_top.$corner.spef
+    }
 }
 read_constraints_after_tree
 

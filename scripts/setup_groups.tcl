@@ -47,6 +47,23 @@ proc ports_matching {direction patterns} {
     return $found
 }
 
+# Enable pins of the clock gates that drive SRAM clock pins
+proc sram_gate_enables {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        foreach iterm [$gated getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend found [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == ENA"]
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # Loads on the net that a driver pin drives
 proc fanout {pin} {
     set net [get_nets -quiet -of_objects $pin]
@@ -181,6 +198,13 @@ proc check {} {
         sram_out [list [list -from [macro_cells]]] \
         register_port [list [list -from $register_in] [list -to $register_out] [list -to [get_clocks reg_clk]]] \
         all [list {}]]
+
+    # Release 1.3 gates its SRAM clocks, and a gate's enable must settle ahead of
+    # the gate's own clock, which comes before the macro's
+    set gate_enables [sram_gate_enables]
+    if {[llength $gate_enables] > 0} {
+        set groups [linsert $groups end-2 gate_enable [list [list -to $gate_enables]]]
+    }
     foreach {name queries} $groups {
         foreach query $queries {
             if {[llength $query] > 0 && [llength [lindex $query end]] == 0} {

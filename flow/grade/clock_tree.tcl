@@ -49,7 +49,8 @@ proc region_of {x y} {
 
 # SRAM clock pins
 # They leave the tree while it is built and get a leaf of their own below
-# the tap of their region afterwards.
+# the tap of their region afterwards. A pin behind its own clock gate stays
+# on it, and the gate joins the tree as the other gates do.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -57,6 +58,8 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
         lappend macro_clocks [list $iterm [$net getName]]
         $iterm disconnect
     }

@@ -59,9 +59,18 @@ proc low_trunk_wires {} {
 # The output registers' gates are left alone, since their port budgets count
 # from the mean arrival and they were tuned to it.
 
+# Release 1.3's settings give sign-off's own measure, the midpoint of the
+# early and the late arrival on register clock pins, which ranks the branches
+# as its skew figure does
 proc trim_late_arrival {iterm} {
     foreach pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]]] {
         if {[sta::sta_to_db_pin $pin] eq $iterm} {
+            if {[info procs clock_sink_latency] ne ""} {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    return ""
+                }
+                return [clock_sink_latency $pin [lindex [get_clocks clk] 0] [lindex $::repair_corners 0]]
+            }
             set late [get_property $pin arrival_max_rise]
             if {$late eq "" || $late > 1e20} {
                 return ""
@@ -153,12 +162,18 @@ proc trim_report {port label} {
     return [list $nets $ranges $low $high [expr {$sum / $count}]]
 }
 
+# The buffers that the trim may resize: the tuning buffers unless the
+# settings name more
+if {![info exists clock_trim_resize_pattern]} {
+    set clock_trim_resize_pattern {^clock_tune}
+}
+
 # Trims the tree below a port; returns the cells that changed and the nets
 # whose loads changed. The timer reads the routed parasitics for the nets as
 # they stand, so a resized buffer is judged on its wiring before it moves.
 proc trim_clock_skew {port} {
     global clock_trim_band clock_trim_delay clock_trim_sizes clock_trim_passes clock_trim_step \
-        clock_tune_buffer clock_port_gate_pattern
+        clock_tune_buffer clock_port_gate_pattern clock_trim_resize_pattern
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set root [[$block findBTerm $port] getNet]
@@ -189,7 +204,7 @@ proc trim_clock_skew {port} {
             set name [expr {$inst eq "NULL" ? "" : [string map {\\ {}} [$inst getName]]}]
             set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
             if {[string match ICG* $master] && [regexp $clock_port_gate_pattern $name]} continue
-            if {$net_high > $band_high && [string match clock_tune* $name] && [string match BUF* $master] \
+            if {$net_high > $band_high && [regexp $clock_trim_resize_pattern $name] && [string match BUF* $master] \
                     && ![trim_on_trunk $inst]} {
                 set parent [[$inst findITerm A] getNet]
                 lassign [dict get $ranges $parent] parent_low parent_high
