@@ -47,3 +47,19 @@ rqe_top_grade,setup_slack_ns,0.026567
 rqe_top_grade,synth_cells,87691
 rqe_top_grade,timed_endpoints,74152
 rqe_top_grade,wire_length_um,1.35991e+06
+rqe_top_lp,bench_first_word_cycles,31
+rqe_top_lp,bench_repair_gbps,276.7
+rqe_top_lp,cell_area_um2,17787.7
+rqe_top_lp,core_area_um2,60842.3
+rqe_top_lp,die_area_um2,63126.2
+rqe_top_lp,die_aspect,2
+rqe_top_lp,excepted_endpoints,5244
+rqe_top_lp,exceptions,16
+rqe_top_lp,hold_slack_ns,0.003505
+rqe_top_lp,max_delays_ns,10.6451
+rqe_top_lp,period_ns,0.6451
+rqe_top_lp,power_mw,109.38
+rqe_top_lp,setup_slack_ns,0.024364
+rqe_top_lp,synth_cells,87056
+rqe_top_lp,timed_endpoints,74469
+rqe_top_lp,wire_length_um,1.35437e+06
