@@ -16,8 +16,8 @@ was, and routed 60 nets again (run record ECO 01). The figures come from that
 layout, or from its sign-off in release 02, the run of ``make signoff`` on a
 clean checkout of commit ``f18be3f``, and each table names its run. Where release 1.1 and release 1.0 differ, the difference is small,
 and release 1.0's notes stay in the history at commit ``a4a2ea9``.
-Release 1.2, the 1.55 GHz grade, fits the same slot, and the last section
-gives what differs for it.
+Release 1.2, the 1.55 GHz grade, and release 1.3, its low-power release,
+fit the same slot, and the last two sections give what differs for them.
 
 The outline was fixed at RTL freeze and stays the same in every layout.
 Release 02 passed every check of the sign-off command. Its DRC read 130
@@ -982,3 +982,195 @@ same files and checks as release 1.1's. The Liberty and SPEF files are at SS,
 TT and FF with the grade's period, the functional SDC is the grade's and the
 shift SDC is release 1.1's. The abstract's pins are checked equal to release
 1.1's, pin for pin.
+
+Release 1.3, the low-power grade
+================================
+
+Release 1.3 is release 1.2 with its power recovered. It has release 1.2's
+function, ports, pin positions and order, outline, reserved tracks, supply
+straps, scan modes, period and port budgets, so it fits the same slot of the
+chip, and its abstract has release 1.2's pins exactly (``make views`` checks
+them pin for pin). Every SRAM clock pin now runs only in the cycles in which
+its macro is accessed, and the layout carries spare cells for a later
+metal-only fix. Its figures come from layout L2 (run records lp 01 and lp
+02) and its sign-off (sign-off lp 01), and its hand-off set is built into
+``build/lp/views``.
+
+Power and IR
+------------
+
+.. list-table:: Power on the workload run at TT, by part, mW (sign-off grade 03 and sign-off lp 01, estimates)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - Release 1.3
+   * - SRAM clock pins (29)
+     - 120.8
+     - 11.4
+   * - macro loads of the limits for the IR analysis
+     - 65.0
+     - 65.0
+   * - macro enable and data pins, and macro leakage
+     - 3.8
+     - 3.6
+   * - clock tree, with the SRAM gates
+     - 11.5
+     - 12.0
+   * - registers, with the spare flops
+     - 12.8
+     - 12.9
+   * - logic
+     - 4.1
+     - 4.1
+   * - cell leakage
+     - 0.4
+     - 0.4
+   * - total
+     - 218.3
+     - 109.4
+
+.. list-table:: Static IR drop (sign-off lp 01, at TT, the bumps of release 1.1)
+   :header-rows: 1
+
+   * - Rail
+     - Our worst drop
+     - Left for the chip
+   * - VDD
+     - 0.88%
+     - 2.12%
+   * - VSS
+     - 0.80%
+     - 2.20%
+
+The block draws about half of release 1.2's current on the same workload.
+The figure now follows the workload's access pattern, since the SRAM clocks
+follow the accesses. The bench's workload configures the block for most of
+its run, and in its traffic stretch the banks are accessed in 58% of the
+cycles. A workload that ran like that throughout would draw about 180 mW,
+and one that accessed every macro in every cycle release 1.2's 218 mW (run
+record lp 01).
+
+Clock
+-----
+
+The tree is release 1.2's design with each SRAM pin behind its own clock
+gate, so the insertion moves by a few ps and the chip balances its tree to
+release 1.3's own Liberty view. In shift mode the gates are open and every
+SRAM clock runs as in release 1.2.
+
+.. list-table:: Insertion delay in ps, functional and shift mode (release 1.3, clock reports)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+     - SRAM pins from the mean
+   * - ``clk``
+     - SS
+     - 322.4
+     - 343.8
+     - 372.8
+     - 50.4
+     - -15.4 to +19.6
+   * - ``clk``
+     - TT
+     - 243.0
+     - 262.7
+     - 292.5
+     - 49.5
+     - -16.8 to +14.1
+   * - ``clk``
+     - FF
+     - 196.5
+     - 216.5
+     - 248.2
+     - 51.7
+     - -19.9 to +14.8
+   * - ``reg_clk``
+     - SS
+     - 175.6
+     - 191.3
+     - 206.0
+     - 30.4
+     - none
+   * - ``reg_clk``
+     - TT
+     - 133.2
+     - 146.0
+     - 157.2
+     - 24.0
+     - none
+   * - ``reg_clk``
+     - FF
+     - 108.6
+     - 120.0
+     - 129.3
+     - 20.7
+     - none
+
+Sign-off's skew figure reads 50.6, 49.6 and 51.8 ps at SS, TT and FF, and
+the port registers lie within 20.0 ps of the mean arrival at every corner.
+
+.. list-table:: Clock tree paths in release 1.3's Liberty views, rising edge at 0 ps slew, in ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` minimum
+     - ``clk`` maximum
+     - ``clk`` midpoint
+     - ``reg_clk`` minimum
+     - ``reg_clk`` maximum
+     - ``reg_clk`` midpoint
+   * - SS
+     - 299.9
+     - 365.9
+     - 332.9
+     - 160.4
+     - 198.8
+     - 179.6
+   * - TT
+     - 227.7
+     - 289.2
+     - 258.5
+     - 122.6
+     - 152.1
+     - 137.4
+   * - FF
+     - 186.0
+     - 246.4
+     - 216.2
+     - 100.8
+     - 125.5
+     - 113.2
+
+At SS the ``clk`` midpoint is 332.9 ps, 5.8 ps later than release 1.2's
+327.1 ps, and the ``reg_clk`` midpoint 21.2 ps later than release 1.2's.
+A chip tree balanced for release 1.2 clocks our registers about 6 ps early,
+which the chip should take out by balancing to release 1.3's view.
+
+Test
+----
+
+Release 1.3 has the same 16 chains, modes and test pins as release 1.2, with
+its own order of flops and the 128 spare flops among them. Chain 0 holds
+1,113 flops, chains 1 and 4 to 14 hold 1,114, chain 2 holds 1,115, chain 3
+holds 1,116, and chain 15 holds the 227 ``reg_clk`` flops, so a load takes
+1,116 shift cycles. No chain inverts.
+
+Spare cells
+-----------
+
+The hand-off set lists the 640 spare cells (``rqe_top.spare_cells.txt``) with
+their cell, place, clock region and, for flops, their chain and position.
+Each of the 16 regions has 40 spares in four clusters: eight SDFHx1 scan
+flops, eight NAND2x1, eight NOR2x1, four each of INVx1, BUFx2, AOI21x1 and
+AOI22x1, and their tie cells. Every gate input is tied to the level that
+lets the other inputs through. A spare flop has D tied low, its clock on the
+nearest leaf of the tree and its scan pins in a chain, so a fix that uses it
+routes no clock but must take it out of its chain or keep the chain's order
+in the chain list. The kit's scan flops have no reset, so a fix that needs
+one takes a spare NOR2. One spare flop came out as SDFHx2.

@@ -493,3 +493,48 @@ a row says so.
      - 0 (deck)
      - as G3
      - 121,877
+   * - ``lp-01``
+     - release 1.2's power split by part from sign-off's per-instance list (218.3 mW, 120.8 mW in the 29 SRAM clock pins), the enable duties on its workload run (banks 8.5%), the enable slacks that decided the gates; release 1.3's RTL and its gate check
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - 87,056 from synthesis
+   * - ``lp-02 T1``
+     - release 1.3's netlist in release 1.2's flow, no spares; trim's own measure 60.3 ps, latest a gated tree in region 15
+     - +23.8
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 42,874
+     - 122,033 (standard cells)
+   * - ``lp-02 L1``
+     - spares, extraction from the DEF as sign-off's, trim on sign-off's midpoint of register pins in two rounds; skew 53.9 ps at SS, 57.7 at FF in our clock report
+     - +22.5
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0, and 0 in the rule check
+     - 42,782
+     - 119,352 (standard cells)
+   * - ``lp-02 L2``
+     - release 1.3's layout: L1 with the gated trees' middle buffers resizable and one trim round; skew 50.4 ps at SS, 51.7 at FF in our clock report
+     - +22.5
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0, and 0 in the rule check
+     - 42,781
+     - 119,349 (standard cells, 640 spares)
+   * - ``signoff-lp-01``
+     - whole sign-off with the record of release 1.3 on L2, SIGNOFF PASS; 109.4 mW, IR 0.88%, clock skew figure 50.6 ps at SS
+     - +24.4 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - as L2
+     - 0 (deck)
+     - as L2
+     - 119,349
