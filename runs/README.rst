@@ -538,3 +538,12 @@ a row says so.
      - 0 (deck)
      - as L2
      - 119,349
+   * - ``release-04``
+     - make signoff with the release bars on a clean checkout of ``ac4b8e1``, all four layouts exactly as released or recorded, SIGNOFF PASS on releases 1.2 and 1.3; the parts of releases 1.0 and 1.1 stopped on a full disk and ran again in the same clone
+     - +26.6 and +24.4 (sign-off, 1.2 and 1.3)
+     - 0
+     - +7.3 and +3.5 (FF, sign-off)
+     - as G3 and L2
+     - 0 (deck) on each
+     - as G3 and L2
+     - 121,877 and 119,349
