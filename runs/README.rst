@@ -539,11 +539,11 @@ a row says so.
      - as L2
      - 119,349
    * - ``release-04``
-     - make signoff with the release bars on a clean checkout of ``ac4b8e1``, all four layouts exactly as released or recorded, SIGNOFF PASS on releases 1.2 and 1.3; the parts of releases 1.0 and 1.1 stopped on a full disk and ran again in the same clone
-     - +26.6 and +24.4 (sign-off, 1.2 and 1.3)
+     - make signoff with the release bars on a clean checkout of ``ac4b8e1``, all four layouts exactly as released or recorded, SIGNOFF PASS on all four; the parts of releases 1.0 and 1.1 stopped once on a full disk and passed when run again in the same clone
+     - +27.7, +27.6, +26.6 and +24.4 (sign-off)
      - 0
-     - +7.3 and +3.5 (FF, sign-off)
-     - as G3 and L2
+     - +7.5, +7.5, +7.3 and +3.5 (FF, sign-off)
+     - as route 09, release 02, G3 and L2
      - 0 (deck) on each
-     - as G3 and L2
-     - 121,877 and 119,349
+     - as route 09, release 02, G3 and L2
+     - 122,043, 122,056, 121,877 and 119,349

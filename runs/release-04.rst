@@ -31,7 +31,15 @@ stopped on ``No space left on device`` in both, and so did the own checks
 of release 1.0. Those were failures of the run, not of the designs. The
 scratch files were removed and both parts were started again in the same
 clone at the same commit (``make -j 2 -k signoff-1.0 signoff-1.1``), from
-23:44 UTC.
+23:44 UTC. They took 86 minutes and passed, with their rule, clock and own
+checks::
+
+    SIGNOFF PASS rqe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rqe_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Their figures equal release 03's: setup +27.7 and +27.6 ps at SS, hold
++7.5 ps at FF, clock skew 38.1 and 37.9 ps, 206.1 mW, IR 2.58% on VDD and
+2.35% on VSS, 122,043 and 122,056 cells, and every record figure within 2%.
 
 =====================================  ==================  ==================
 Check                                  release 1.2         release 1.3
