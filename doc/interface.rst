@@ -372,7 +372,9 @@ their contents survive both resets but are unknown after power-up.
      - reorder buffer occupancy, 0 to 16
    * - [21]
      - order error, from release 1.1 (0 in release 1.0)
-   * - [31:22]
+   * - [22]
+     - output stall flag, from release 1.4 (0 in earlier releases)
+   * - [31:23]
      - 0
 
 STATUS and COUNT are sampled at one ``clk`` edge while the access crosses. A
@@ -456,6 +458,62 @@ Once set, the bit stays set through every later read and through
 block. A STATUS read that starts once ``rst_n`` has been high for four
 ``reg_clk`` cycles shows it at 0.
 
+Output stall flag
+-----------------
+
+This section is new in release 1.4. Earlier releases read 0 in STATUS bit 22
+and behave as described here in every other way.
+
+STATUS bit 22 tells the host that the receiver has held the repair output
+back. The flag is set at each rising edge of ``clk`` at which ``rep_valid`` is
+high and ``rep_ready`` is low, that is, where a repair word is offered and not
+taken. Nothing else sets it.
+
+The STATUS read that samples the flag clears it and returns it as it stood
+before the sampling edge. A stall at the sampling edge itself sets the flag
+again, so it shows in the next read. A STATUS read that ends with ``reg_err``
+has sampled nothing and changes nothing. ``rst_n`` clears the flag and
+``reg_rst_n`` alone does not. A STATUS read that ``reg_rst_n`` cuts short
+may already have sampled the flag on ``clk``, and it is then cleared without
+being shown.
+
+The host cannot see the ``clk`` edge at which a read samples, so a read is
+judged by the stalls at the ports, counted from its reference point. A read
+starts when ``reg_req`` rises and ends at the ``reg_clk`` edge at which
+``reg_ack`` is seen, and a completed read is one acknowledged without
+``reg_err``. The reference point is the latest of these times:
+
+* the end of the previous completed STATUS read, or its start where that read
+  showed 0,
+* the end of each ``reg_rst_n`` pulse that cut a STATUS read short since then,
+* the end of the last ``rst_n`` pulse, where power-up counts as one.
+
+The start of a previous read that showed 0 can stand for its end, because a
+stall after its start came at or after its sampling edge and is still in the
+flag. A read then shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stalls at the ports
+     - Bit 22
+   * - One or more between the reference point and the read's start
+     - 1
+   * - None from the previous completed read's start, or from the end of the
+       last ``rst_n`` pulse if that is later, to the read's own end
+     - 0
+   * - Any other case
+     - 0 or 1
+
+For example, the receiver holds ``rep_ready`` low for 100 cycles while words
+wait, and read R0 then shows 1. A single stall falls during the next read R1,
+which may show either value. If R1 shows 0, the stall came at or after its
+sampling edge, and the next read R2 must show 1. If R1 shows 1, R2 may show
+either. Had ``rst_n`` fallen between R1 and R2, R2 would have to show 0 in
+both cases, and had ``reg_rst_n`` cut a STATUS read short there, R2 could
+show either.
+
 Where requests meet
 ===================
 
@@ -506,8 +564,13 @@ Where requests meet
        committed sets.
    * - ``reg_rst_n`` during an access
      - The access is abandoned without ``reg_ack``. A crossing write or commit
-       may or may not have been done (STATUS shows the commit). If ``reg_req``
-       is still high when the reset ends, the access is done again.
+       may or may not have been done (STATUS shows the commit). A STATUS read
+       may have cleared the output stall flag (release 1.4) without showing
+       it. If ``reg_req`` is still high when the reset ends, the access is
+       done again.
+   * - A stall at the edge where a STATUS read samples
+     - The read shows the output stall flag as it stood before that edge, and
+       the stall sets it again for the next read (release 1.4).
    * - A transfer at the edge where a reset asserts
      - It may be accepted and then dropped. A repair symbol that is part way
        out stops, and its remaining words are not sent.
@@ -528,9 +591,9 @@ then acts synchronously. A reset of one domain alone leaves the other running.
    * - ``rst_n``
      - Drops the accepted words and requests, the symbols in flight and the
        output register. All buffers become free, uncommitted and not ended,
-       the next block loads into buffer 0, and COUNT and the order error
-       (release 1.1) return to 0. The V
-       tables and everything on ``reg_clk`` are kept.
+       the next block loads into buffer 0, and COUNT, the order error
+       (release 1.1) and the output stall flag (release 1.4) return to 0. The
+       V tables and everything on ``reg_clk`` are kept.
      - ``sym_ready``, ``req_ready`` and ``rep_valid`` are low from the eighth
        ``clk`` edge after ``rst_n`` falls until the reset ends, and rise again
        within eight ``clk`` cycles after it rises. Register accesses that need
@@ -538,7 +601,8 @@ then acts synchronously. A reset of one domain alone leaves the other running.
        ``reg_clk`` cycles after ``rst_n`` rises.
    * - ``reg_rst_n``
      - Clears the staged set to 0 and the register-port state. The committed
-       sets and the ``clk`` domain are kept, so traffic goes on.
+       sets and the ``clk`` domain, the output stall flag included, are kept,
+       so traffic goes on.
      - ``reg_ack`` is low from the fourth ``reg_clk`` edge after
        ``reg_rst_n`` falls. An access whose ``reg_req``
        is high when the port leaves reset is served then.

@@ -277,3 +277,78 @@ class BufferOrder:
         """STATUS bits 0 to 8 without the committed flags, and bit 21."""
         return (self.state[0] | self.ended[0] << 3 | self.state[1] << 4 | self.ended[1] << 7
                 | self.next_buffer << 8 | self.order_error << 21)
+
+
+# Output stall flag (release 1.4)
+
+class StallFlag:
+    """STATUS bit 22, edge by edge on clk."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """rst_n, through the main domain's own synchronized reset."""
+        self.flag = False
+
+    def reg_reset(self):
+        """reg_rst_n alone leaves the flag."""
+
+    def edge(self, stall, sample=False):
+        """One clk edge, with a repair word offered and not taken, and with a STATUS read sampling.
+
+        Returns the flag as it stood before the edge, which is what a sampling read shows. A
+        stall at the sampling edge sets the flag again.
+        """
+        before = self.flag
+        self.flag = stall or (self.flag and not sample)
+        return before
+
+    def status(self):
+        """STATUS bit 22 as the flag stands."""
+        return self.flag << 22
+
+
+class StallReadRule:
+    """The values of bit 22 that a STATUS read may show, judged from the stalls at the ports.
+
+    Times are any increasing numbers. A read counts stalls from its reference point, the
+    latest of the end of the previous read that ended without reg_err, the end of a reg_rst_n
+    pulse that cut a STATUS read short since then, and the end of the last rst_n pulse, with
+    power-up as one at time 0. Where the previous read showed 0, its start stands for its end.
+    """
+
+    def __init__(self):
+        self.stalls = []
+        self.rst_end = 0
+        self.cut_end = 0
+        self.previous = None
+
+    def stall(self, time):
+        self.stalls.append(time)
+
+    def reset_ended(self, time):
+        self.rst_end = time
+
+    def cut_ended(self, time):
+        """End of a reg_rst_n pulse that cut a STATUS read short."""
+        self.cut_end = time
+
+    def allowed(self, start, end):
+        set_from = max(self.rst_end, self.cut_end)
+        clear_from = self.rst_end
+        if self.previous is not None:
+            previous_start, previous_end, shown = self.previous
+            set_from = max(set_from, previous_end if shown else previous_start)
+            clear_from = max(clear_from, previous_start)
+        if any(set_from < time < start for time in self.stalls):
+            return {1}
+        if not any(clear_from <= time <= end for time in self.stalls):
+            return {0}
+        return {0, 1}
+
+    def read(self, start, end, shown):
+        """A STATUS read that ended without reg_err. Returns whether the rule allows what it showed."""
+        allowed = shown in self.allowed(start, end)
+        self.previous = (start, end, shown)
+        return allowed

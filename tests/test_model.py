@@ -574,3 +574,179 @@ def test_order_error_against_load_order():
             else:
                 buffers.free(choice[1])
             assert buffers.order_error == expected
+
+
+# Output stall flag
+
+def test_stall_flag_set_and_read():
+    flag = model.StallFlag()
+    assert flag.status() == 0
+    flag.edge(True)
+    flag.edge(False)
+    assert flag.status() == 1 << 22
+
+    # The read shows the flag as it stood before its sampling edge and clears it
+    assert flag.edge(False, sample=True)
+    assert flag.status() == 0
+    assert not flag.edge(False, sample=True)
+
+
+def test_stall_flag_set_again_at_sampling_edge():
+    flag = model.StallFlag()
+    flag.edge(True)
+    assert flag.edge(True, sample=True)
+    assert flag.edge(False, sample=True)
+
+    # A stall at the sampling edge of a read that shows 0 goes to the next read
+    assert not flag.edge(True, sample=True)
+    assert flag.edge(False, sample=True)
+
+
+def test_stall_flag_resets():
+    flag = model.StallFlag()
+    flag.edge(True)
+    flag.reg_reset()
+    assert flag.status() == 1 << 22
+    flag.reset()
+    assert flag.status() == 0
+
+
+def test_stall_rule_first_read_after_power_up():
+    rule = model.StallReadRule()
+    assert rule.allowed(5.5, 20.5) == {0}
+    rule.stall(30)
+    assert rule.allowed(40.5, 60.5) == {1}
+
+
+def test_stall_rule_rst_n_between_reads():
+    # A stall after read R0, then rst_n, then read R1, which must show 0
+    rule = model.StallReadRule()
+    assert rule.read(10.5, 30.5, 0)
+    rule.stall(40)
+    rule.reset_ended(100.5)
+    assert rule.allowed(110.5, 130.5) == {0}
+
+
+def test_stall_rule_read_cut_short():
+    # The read cut short may have sampled and cleared the flag, so only a later stall must show
+    rule = model.StallReadRule()
+    assert rule.read(10.5, 30.5, 0)
+    rule.stall(40)
+    rule.cut_ended(100.5)
+    assert rule.allowed(110.5, 130.5) == {0, 1}
+    assert rule.read(110.5, 130.5, 0)
+    assert rule.allowed(140.5, 160.5) == {0}
+    rule.stall(170)
+    assert rule.allowed(180.5, 200.5) == {1}
+
+
+def test_stall_rule_stall_during_read():
+    # A stall during a read that shows 0 came at or after its sampling edge
+    rule = model.StallReadRule()
+    rule.stall(20)
+    assert rule.allowed(10.5, 30.5) == {0, 1}
+    assert rule.read(10.5, 30.5, 0)
+    assert rule.allowed(40.5, 60.5) == {1}
+
+    # One during a read that shows 1 may have come before that edge
+    rule.stall(70)
+    assert rule.read(60.5, 80.5, 1)
+    assert rule.allowed(90.5, 110.5) == {0, 1}
+
+
+class StuckAtZero(model.StallFlag):
+    def edge(self, stall, sample=False):
+        super().edge(stall, sample)
+        return False
+
+
+class StuckAtOne(model.StallFlag):
+    def edge(self, stall, sample=False):
+        super().edge(stall, sample)
+        return True
+
+
+class ClearedByRegReset(model.StallFlag):
+    def reg_reset(self):
+        self.flag = False
+
+
+class NotSetAgain(model.StallFlag):
+    def edge(self, stall, sample=False):
+        before = self.flag
+        self.flag = (stall or self.flag) and not sample
+        return before
+
+
+class LostReset(model.StallFlag):
+    def __init__(self):
+        self.flag = False
+
+    def reset(self):
+        pass
+
+
+def stall_sequence(rng, flag, steps=40):
+    """Random clk edges with stalls, STATUS reads, reads cut short by reg_rst_n, reg_rst_n alone
+    and rst_n, on one flag. Returns how many reads the rule refused."""
+    rule = model.StallReadRule()
+    stall_chance = rng.choice([0.02, 0.1, 0.5])
+    time = 0
+    refused = 0
+
+    def edges(count, sample_edge=None, stalls=True, reset=False, reg_reset=False):
+        nonlocal time
+        shown = None
+        for _ in range(count):
+            time += 1
+            if reset:
+                flag.reset()
+            if reg_reset:
+                flag.reg_reset()
+            stall = stalls and rng.random() < stall_chance
+            if stall:
+                rule.stall(time)
+            if time == sample_edge:
+                shown = flag.edge(stall, sample=True)
+            else:
+                flag.edge(stall)
+        return shown
+
+    for _ in range(steps):
+        step = rng.choice(["idle", "idle", "read", "read", "read", "cut", "reg_rst_n", "rst_n"])
+        if step == "idle":
+            edges(rng.randint(0, 12))
+        elif step == "read":
+            start = time + 0.5
+            sample_edge = time + rng.randint(3, 9)
+            shown = edges(sample_edge - time, sample_edge)
+            edges(rng.randint(2, 12))
+            refused += not rule.read(start, time + 0.5, shown)
+        elif step == "cut":
+            # reg_rst_n falls before or after the sampling edge, and the read never ends
+            sample_edge = time + rng.randint(3, 9)
+            fall = time + rng.randint(1, sample_edge - time + 3)
+            edges(fall - time, sample_edge if sample_edge < fall else None)
+            edges(20, reg_reset=True)
+            rule.cut_ended(time + 0.5)
+        elif step == "reg_rst_n":
+            edges(20, reg_reset=True)
+        else:
+            # Stalls may land before the reset reaches the flag, and none while it holds
+            edges(2)
+            edges(30, stalls=False, reset=True)
+            rule.reset_ended(time + 0.5)
+            edges(3, stalls=False, reset=True)
+    return refused
+
+
+def test_stall_flag_meets_rule():
+    rng = random.Random(22)
+    for _ in range(400):
+        assert stall_sequence(rng, model.StallFlag()) == 0
+
+
+@pytest.mark.parametrize("broken", [StuckAtZero, StuckAtOne, ClearedByRegReset, NotSetAgain, LostReset])
+def test_stall_rule_catches(broken):
+    rng = random.Random(22)
+    assert sum(stall_sequence(rng, broken()) for _ in range(400)) > 0
