@@ -72,8 +72,13 @@ proc passes_through {inst} {
 }
 
 # Port that drives a pin, named with "inverted" behind an odd count of
-# inverters
-proc source_port {iterm} {
+# inverters. The variable named by gated_name is set to 1 where the path
+# passes a clock gate.
+proc source_port {iterm {gated_name ""}} {
+    if {$gated_name ne ""} {
+        upvar $gated_name gated
+    }
+    set gated 0
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
@@ -92,6 +97,9 @@ proc source_port {iterm} {
         if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
             set inverted [expr {!$inverted}]
         }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated 1
+        }
         set iterm [passes_through $inst]
         if {$iterm eq ""} {
             return ""
@@ -101,7 +109,10 @@ proc source_port {iterm} {
 }
 
 proc tie_level {iterm} {
-    set net [$iterm getNet]
+    return [net_tie_level [$iterm getNet]]
+}
+
+proc net_tie_level {net} {
     if {$net eq "NULL"} {
         return ""
     }
@@ -117,6 +128,74 @@ proc tie_level {iterm} {
         return 1
     }
     return ""
+}
+
+# Spare use
+# A spare is used when one of its data inputs sits on a net that no tie cell
+# drives, or when one of its outputs reaches a port or a pin of a cell that
+# is not a spare, directly or through other spares. Scan paths do not count:
+# SI pins, the scan_out ports, and the hold buffers between them.
+proc is_spare {inst} {
+    global spare_pattern
+    return [regexp $spare_pattern [$inst getName]]
+}
+
+proc outputs_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+proc reaches_logic {net} {
+    global traced
+    if {[info exists traced([$net getName])]} {
+        return 0
+    }
+    set traced([$net getName]) 1
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" && ![regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ni {INPUT INOUT} || [$mterm getSigType] in {POWER GROUND}} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$mterm getName] eq "SI" && [$master isSequential]} continue
+        if {[is_spare $inst] || ([passes_through $inst] ne "" && ![string match ICG* [$master getName]])} {
+            foreach output [outputs_of $inst] {
+                if {[reaches_logic $output]} {
+                    return 1
+                }
+            }
+            continue
+        }
+        return 1
+    }
+    return 0
+}
+
+proc spare_use {inst kind} {
+    global traced
+    array unset traced
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "D"} continue
+        if {[net_tie_level [$iterm getNet]] eq ""} {
+            return used
+        }
+    }
+    foreach net [outputs_of $inst] {
+        if {[reaches_logic $net]} {
+            return used
+        }
+    }
+    return unused
 }
 
 # Chain and position of a scan flop, traced back from its scan input to
@@ -200,6 +279,7 @@ set problems {}
 set rows {}
 set counts [dict create]
 set spare_count 0
+set used_count 0
 set moved 0
 foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] { list [$inst getName] $inst }]] {
     lassign $entry name inst
@@ -211,6 +291,12 @@ foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] { list [$
     }
     set chain -
     set position -
+    set leaf [list - - -]
+    set clock -
+    set use [spare_use $inst $kind]
+    if {$use eq "used" && $kind ni {tielo tiehi}} {
+        incr used_count
+    }
     if {$kind in {tielo tiehi}} {
         if {![string match TIE* $master]} {
             lappend problems "$name is a $master, not a tie cell"
@@ -234,11 +320,25 @@ foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] { list [$
         if {![string match SDF* $master]} {
             lappend problems "$name is a $master, not a scan flop"
         }
-        if {[tie_level [$inst findITerm D]] ne "0"} {
+        if {$use eq "unused" && [tie_level [$inst findITerm D]] ne "0"} {
             lappend problems "$name has D not tied low"
         }
-        if {[source_port [$inst findITerm CLK]] ne "clk"} {
+        if {[source_port [$inst findITerm CLK] gated] ne "clk"} {
             lappend problems "$name is not clocked from clk"
+        }
+        set clock [expr {$gated ? "gated" : "free"}]
+        # A used flop on a gated leaf gets no edge while its gate is off, so
+        # it may miss exactly the cycles that it must see
+        if {$use eq "used" && $gated} {
+            lappend problems "$name is used on a gated clock leaf"
+        }
+        set leaf_net [[$inst findITerm CLK] getNet]
+        if {$leaf_net ne "NULL"} {
+            set leaf [list [$leaf_net getName] clk port]
+            set driver [$leaf_net getFirstOutput]
+            if {$driver ne "NULL"} {
+                set leaf [list [$leaf_net getName] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
+            }
         }
         if {[source_port [$inst findITerm SE]] ne "scan_en"} {
             lappend problems "$name has SE off scan_en"
@@ -258,20 +358,23 @@ foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] { list [$
         }
     } else {
         incr spare_count
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[tie_level $iterm] eq ""} {
-                lappend problems "$name/[[$iterm getMTerm] getName] is not tied"
+        if {$use eq "unused"} {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[tie_level $iterm] eq ""} {
+                    lappend problems "$name/[[$iterm getMTerm] getName] is not tied"
+                }
             }
-        }
-        if {![$inst isDoNotTouch]} {
-            lappend problems "$name is not do-not-touch"
+            if {![$inst isDoNotTouch]} {
+                lappend problems "$name is not do-not-touch"
+            }
         }
     }
     dict incr counts "$region $kind"
     lassign [$inst getLocation] x y
-    lappend rows [format "%-20s %-20s %9.3f %9.3f %-4s %6d %5s %8s" $name $master \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $region $chain $position]
+    lappend rows [format "%-20s %-20s %9.3f %9.3f %-4s %6d %5s %8s %-6s %-30s %-30s %-20s %s" $name $master \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $region $chain $position \
+        $use {*}$leaf $clock]
 }
 
 # Counts by region and kind
@@ -309,7 +412,7 @@ if {[llength $problems] > 0} {
     fail "[llength $problems] problems in $layout, no list written"
 }
 set channel [open $::env(CHECK_SPARE_LIST) w]
-puts $channel "# Spare cells of [$block getName]: instance, cell, x and y of the placement origin (um), orientation, clock region, scan chain and position"
+puts $channel "# Spare cells of [$block getName]: instance, cell, x and y of the placement origin (um), orientation, clock region, scan chain and position, used or unused, and for flops the clock leaf net, the instance and cell that drive it, and gated or free (whether its path from clk passes a clock gate)"
 puts $channel [join $rows \n]
 close $channel
-puts "spare_cells: [llength $rows] cells, $spare_count spares, written to $::env(CHECK_SPARE_LIST)"
+puts "spare_cells: [llength $rows] cells, $spare_count spares, $used_count used, written to $::env(CHECK_SPARE_LIST)"
