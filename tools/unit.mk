@@ -136,3 +136,46 @@ unit-sram-gates: $(LP_SOURCES)
 	    echo "gate $$name tied open: not caught by $$check (exit $$status), see $(SRAM_GATE_DIR)/$$name/run.log"; exit 1; \
 	  fi; \
 	done
+
+# Release 1.4's output stall flag, in Poppy: the bench passes on its RTL in every run that
+# the list names, and each broken copy and mutant of the flag's lines fails its listed run.
+
+STALL_FLAG_DIR := $(UNIT_ROOT)/build/unit/stall-flag
+STALL_FLAG_MUTANTS := $(UNIT_ROOT)/tests/unit/stall_flag_mutants.txt
+STALL_FLAG_NAMES = $(shell awk -F '\t' '!/^#/ && NF { print $$1 }' $(STALL_FLAG_MUTANTS))
+STALL_FLAG_RUNS = $(sort $(shell awk -F '\t' '!/^#/ && NF { print $$5 }' $(STALL_FLAG_MUTANTS)))
+STALL_FLAG_RTL = $(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("eco2/design.json"))["files"]))'))
+STALL_FLAG_POPPY := poppy sim --threads 1 --build-threads 4 --seed $(UNIT_SEED) --timescale 1ns/1ps --top rqe_tb \
+  +seed=$(UNIT_SEED) +period_ns=0.6451
+
+# Bench, models and release 1.4's RTL, with the RTL taken from a folder: list, RTL folder
+stall_flag_files = { printf '%s\n' $(UNIT_ROOT)/build/eco2/src/tb/rqe_ref_pkg.sv $(UNIT_ROOT)/build/eco2/src/tb/rqe_tb.sv; \
+  for file in $(STALL_FLAG_RTL); do echo $(2)/$$file; done; \
+  printf '%s\n' $(BENCH_MODELS); } > $(1)
+
+.PHONY: unit-stall-flag
+
+unit: unit-stall-flag
+
+unit-stall-flag: $(ECO2_SOURCES)
+	mkdir -p $(STALL_FLAG_DIR)
+	$(call stall_flag_files,$(STALL_FLAG_DIR)/files.f,$(UNIT_ROOT)/build/eco2/src/rtl)
+	@for run in $(STALL_FLAG_RUNS); do \
+	  log=$(STALL_FLAG_DIR)/release_1.4.$$run.log; \
+	  $(STALL_FLAG_POPPY) -f $(STALL_FLAG_DIR)/files.f +test=$$run > $$log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    || { tail -20 $$log; echo "release 1.4 RTL failed $$run, see $$log"; exit 1; }; \
+	  echo "release 1.4 RTL: $$run passes, $$(grep -h '^stall flag: [0-9]' $$log)"; \
+	done
+	@for name in $(STALL_FLAG_NAMES); do \
+	  run=$$(python3 scripts/mutant_copy.py $(STALL_FLAG_MUTANTS) $$name $(UNIT_ROOT)/build/eco2/src/rtl \
+	    $(STALL_FLAG_DIR)/$$name/rtl) || exit 1; \
+	  $(call stall_flag_files,$(STALL_FLAG_DIR)/$$name/files.f,$(STALL_FLAG_DIR)/$$name/rtl); \
+	  log=$(STALL_FLAG_DIR)/$$name/$$run.log; \
+	  $(STALL_FLAG_POPPY) -f $(STALL_FLAG_DIR)/$$name/files.f +test=$$run > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$name: $$run fails, first with$$(grep -m 1 '\] ERROR ' $$log | sed 's/^.*\] ERROR//')"; \
+	  else \
+	    echo "$$name: not caught by $$run (exit $$status), see $$log"; exit 1; \
+	  fi; \
+	done
