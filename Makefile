@@ -184,6 +184,8 @@ define signoff_part
 	status=0; \
 	signoff run $(1) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(2) || status=1; \
 	$(MAKE) -j 1 $(3) || status=1; \
+	python3 scripts/power_table.py build/signoff/$(2) --config $(1) > build/signoff/$(2)/power_table.txt || status=1; \
+	cat build/signoff/$(2)/power_table.txt; \
 	du -sh build/signoff/$(2); \
 	cd build/signoff/$(2) && rm -rf $(SIGNOFF_BULK); \
 	exit $$status
@@ -303,27 +305,30 @@ eco-function: $(ECO_SOURCES)
 # run's windows come from each release's RTL at its own period, and each
 # window is signed off on a copy of the release's configuration that sets
 # only [power] from_ns and to_ns. The copy keeps the configuration's file
-# name, so that its figures carry the release's name. Two runs go at a time,
+# name, so that its figures carry the release's name. Three runs go at a time,
 # release 1.3 first.
 POWER_WINDOW_CONFIG_1.0 := $(CONFIG)
 POWER_WINDOW_CONFIG_1.1 := $(ECO_CONFIG)
 POWER_WINDOW_CONFIG_1.2 := $(GRADE_CONFIG)
 POWER_WINDOW_CONFIG_1.3 := $(LP_CONFIG)
-POWER_WINDOWS := traffic load idle whole
+POWER_WINDOWS := traffic load idle
 POWER_WINDOW_RUNS := $(foreach release,1.3 1.2 1.1 1.0,$(foreach window,$(POWER_WINDOWS),power-window-$(release)-$(window)))
 
-# Make keeps no order among parallel goals, so the runs are dealt to two
-# lanes that each take theirs in turn. The whole run is the released
-# configuration as it is, signed off again for its power table.
-POWER_WINDOW_LANE_1 := $(foreach n,1 3 5 7 9 11 13 15,$(word $(n),$(POWER_WINDOW_RUNS)))
-POWER_WINDOW_LANE_2 := $(foreach n,2 4 6 8 10 12 14 16,$(word $(n),$(POWER_WINDOW_RUNS)))
+# Make keeps no order among parallel goals, so the runs are dealt to three
+# lanes, one for each window, that each take theirs in turn. The whole run's
+# power table comes from each release's part of make signoff; a target such
+# as power-window-1.3-whole signs off the released configuration again for
+# power and IR alone.
+POWER_WINDOW_LANES := 1 2 3
+$(foreach lane,$(POWER_WINDOW_LANES),$(eval POWER_WINDOW_LANE_$(lane) := \
+	$(foreach release,1.3 1.2 1.1 1.0,power-window-$(release)-$(word $(lane),$(POWER_WINDOWS)))))
 
-.PHONY: power-windows power-window-lane-1 power-window-lane-2 $(POWER_WINDOW_RUNS)
+.PHONY: power-windows $(foreach lane,$(POWER_WINDOW_LANES),power-window-lane-$(lane)) $(POWER_WINDOW_RUNS)
 
 power-windows: workload-windows
-	$(MAKE) -j 2 -k power-window-lane-1 power-window-lane-2
+	$(MAKE) -j $(words $(POWER_WINDOW_LANES)) -k $(foreach lane,$(POWER_WINDOW_LANES),power-window-lane-$(lane))
 
-power-window-lane-1 power-window-lane-2: power-window-lane-%:
+$(foreach lane,$(POWER_WINDOW_LANES),power-window-lane-$(lane)): power-window-lane-%:
 	$(MAKE) -j 1 -k $(POWER_WINDOW_LANE_$*)
 
 # Release, window. A copy is only replaced when its text changes, so that a
@@ -347,4 +352,4 @@ power-window-$(1)-$(2): $(WINDOWS_DIR)/$(1)/$(2)/signoff.done
 	cat $(WINDOWS_DIR)/$(1)/$(2)/power_table.txt
 endef
 
-$(foreach release,1.0 1.1 1.2 1.3,$(foreach window,$(POWER_WINDOWS),$(eval $(call power_window_rule,$(release),$(window)))))
+$(foreach release,1.0 1.1 1.2 1.3,$(foreach window,$(POWER_WINDOWS) whole,$(eval $(call power_window_rule,$(release),$(window)))))
