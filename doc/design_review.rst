@@ -382,3 +382,91 @@ before the work began.
        superset in both directions.
      - ``make unit-sram-gates``, in which all six ways to tie a gate open
        fail with their check, and sign-off's mutants of release 1.3
+
+Release 1.4, the metal-only ECO that adds the output stall flag, and the
+power window were reviewed on their plan before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - S1
+     - The read rule for bit 22 ignored the resets and the reads cut short.
+       After a stall, then ``rst_n``, a read must show 0, and the first read
+       after power-up has no previous read.
+     - serious
+     - The rule counts stalls from the latest of the previous completed
+       read's end, the end of a ``reg_rst_n`` pulse that cut a STATUS read
+       short, and the end of the last ``rst_n`` pulse (power-up counts). The
+       bench adds one consequence of the flag's function: after a read that
+       showed 0, a stall from that read's start on must show, since the
+       flag was clear at its sampling edge. Without it the copy that is not
+       set again at the sampling edge passes (interface specification,
+       section Output stall flag).
+     - the bench's check of bit 22 on every STATUS read of all twelve runs,
+       with stalls before ``rst_n``, reads cut short by ``reg_rst_n`` and the
+       first read after power-up; ``make unit-stall-flag``, in which the
+       flag stuck at 0 or 1, cleared by ``reg_rst_n`` and not set again at
+       the sampling edge each fail, and so does every one of 24 mutants of
+       the new lines
+   * - S2
+     - A spare flop on a gated leaf misses the stall cycles it must count.
+     - serious
+     - The mapping takes only a spare flop whose clock reaches ``clk``
+       through buffers alone, and the spare list names each spare flop's
+       leaf and whether a gate lies on its way.
+     - ``make eco2-map-gated``, in which the mapping refuses a spare flop
+       moved behind a gate; the spare list of the ECO's layout; the bench on
+       the routed netlist and the equivalence checks in sign-off ECO2 01,
+       and our equivalence check of the routed netlist
+   * - S3
+     - The traffic window holds little symbol loading, while on the chip the
+       next block loads as this one encodes.
+     - serious
+     - A second window over the run's load stretch. The chip's figure is the
+       traffic window's plus the load's rise over idle, as an estimate.
+     - run record power 01, and the integration notes' sustained figures
+   * - S4
+     - The plan's sustained estimate for release 1.3 was low, at about 195 to
+       210 mW.
+     - minor
+     - The window is measured, and a miss of 195 mW is carried open into
+       release 1.4.
+     - run record power 01 (238.0 mW in the traffic window), README open list
+   * - S5
+     - Without a bound of its own, release 1.4's IR could take the chip's
+       half percent.
+     - minor
+     - ``ir_drop_pct`` at most 2.5 beside the bound of release 1.3's window
+       figure plus 0.02 points.
+     - release 1.4's configuration, whose bound is 2.306%
+   * - S6
+     - ``main_xreset`` is also asserted by ``reg_rst_n``, so a flag reset by
+       it would be lost to a register port reset.
+     - minor
+     - The flag is reset by a copy of the synchronized ``rst_n`` alone, the
+       reorder buffer's, which lies beside the repair port. The port logic's
+       own copy is merged with ``reg_rst_n``'s in L2's netlist.
+     - the bench's case of a stall, then ``reg_rst_n`` alone, then a read
+       that shows 1 (run ``reset_reg``); the copy cleared by ``reg_rst_n`` in
+       ``make unit-stall-flag``
+   * - S7
+     - Skew equal to release 1.3's is too strict, since new wires change the
+       coupling onto leaf clock wires.
+     - minor
+     - Within 1 ps of release 1.3's figure.
+     - sign-off ECO2 01 against sign-off lp 01, and our clock report
+   * - S8
+     - A tap on ``rep_ready``'s port net can take the reorder buffer's
+       +24.4 ps.
+     - serious
+     - The stall term taps the port buffer's output, a branch of the ready
+       tree, with one pin a few microns away, and never the port net. The
+       ready group is timed right after reconnection.
+     - the setup table by group before and after the ECO (run record ECO2
+       01), and the ready group on the global routes in the edit stage

@@ -1064,3 +1064,95 @@ by branch. Release 1.3's routed repair and final stage extract as sign-off
 does and rank branches by sign-off's measure, which reads every branch of
 release 1.2's layout within 0.3 ps of sign-off at every corner. We aim at
 50 ps of skew or less by sign-off's figure, with the 60 ps limit unchanged.
+
+Release 1.4: the output stall flag, a metal-only ECO
+====================================================
+
+Release 1.4 adds one status bit to release 1.3, the output stall flag in
+STATUS bit 22, as a metal-only ECO on release 1.3's routed database, layout
+L2. Every cell and its place, the fill, the clock tree, the pins and the
+outline stay, and spare cells of L2 take the new logic, so only the metal
+and via masks from M1 to M6 change. Releases 1.0 to 1.3 still rebuild
+exactly, since the RTL and bench changes are patches on copies after release
+1.3's.
+
+The flag
+--------
+
+``stall_seen`` is set at each ``clk`` edge at which a repair word is offered
+and not taken, and the STATUS read that samples it clears it, unless that
+edge stalls too:
+
+``stall_seen <= rep_valid & !rep_ready | stall_seen & !sample``
+
+where ``sample`` is the main sequence's decode of a STATUS read, the term
+that loads the status word into ``response_rdata``. ``response_rdata[22]``
+takes the flag at that edge. The flag is reset by the reorder buffer's copy
+of the synchronized ``rst_n``, so ``reg_rst_n`` alone leaves it, as the
+interface specification says. Every unit copy of the synchronized ``rst_n``
+is the same register, and the register port's own copy is merged with
+``reg_rst_n``'s in L2's netlist, so no routed net carries it alone.
+
+The logic on spares
+-------------------
+
+The logic is written in the spares' functions, with the late signals last:
+
+==================  =====================================================
+Gate                Function
+==================  =====================================================
+ready inverter      ``!rep_ready``, from the port buffer's output
+stall term          ``NAND2(rep_valid, !rep_ready)``
+flag inverter       ``!QN``, the flag
+keep term           ``NAND2(!sample, flag)``
+flag set            ``AOI21(stall term, keep term, reset)`` into D
+sample              ``NOR2(NAND2(!s2, !s1), NAND2(NOR2(!s0, !op0), !op1))``
+                    from the registers' QN, then inverted and sent east
+read merge          ``AOI21(sample, flag, old data)``, then inverted into
+                    ``response_rdata[22]``
+==================  =====================================================
+
+The read register and the main sequence lie at the register port near the
+south-west corner, and the repair port on the east edge, about 310 um away.
+Two signals cross that distance in a cycle: the sample, which the flop needs
+in the cycle that it clears, and the ready, which arrives 320 ps into the
+645.1 ps period. The routed sample term leaves the register port 262 ps after
+its clock, so the sample sent east is formed again from the five state and
+operation registers, some 90 ps earlier, and enters the flop's gate last. The
+flop sits 30% of the way from the ready port, where the ready path and the
+sample path leave similar slack: with the flop beside the port the ready
+path had 115 ps and the sample path -50 ps, at about 1.2 ps a micron of
+crossing on BUFx2 repeaters. The crossings keep to M4 and M5, whose wires
+have about a third of the resistance of M2 and M3's, with a repeater every
+120 um at most. Repeaters 75 um apart were slower, since the kit's BUFx2
+spends most of its delay in its own stages. The stall term sits at the
+ready port and reaches the flop over about 80 um without a repeater. On the
+final wiring the paths into the flop have +32.1 ps from the ready port and
++58.8 ps from the sample's registers, and the flag has +132.3 ps to the read
+register (run record ECO2 01).
+
+The ready tap is the port buffer's output, a branch of the ready tree, never
+the port net, whose driver is the SDC's BUFx2 outside. The later branches of
+that tree leave the stall term 54 ps later, which the ready path cannot
+spare; the port buffer's output crosses on M6, so its new routing moves one
+M6 segment, against our aim of keeping M6 and V5.
+
+Routing only the change
+-----------------------
+
+The router takes up the wiring of every net whose pins change, and the tie
+nets that the spares leave. The rest must keep theirs, but the router moves
+nearby wires to make way and cleans up patches on any net. The route stage
+therefore detaches every other net's wire, puts a copy of its shapes in as
+special wiring that the router takes as fixed, routes the change's nets, and
+attaches the wires again. The final DEF then differs from L2's in the
+change's nets alone.
+
+Targets
+-------
+
+Release 1.4 keeps release 1.3's period, throughput and bound of 40 cycles.
+Its power and IR are judged in the traffic window of the workload run, where
+they may be no worse than release 1.3's in the same window by 0.5 mW and
+0.02 points, with IR at most 2.5%. Setup at SS and hold at FF stay
+non-negative, and sign-off's skew figure within 1 ps of release 1.3's.

@@ -31,6 +31,22 @@ rqe_top_eco1,setup_slack_ns,0.027642
 rqe_top_eco1,synth_cells,87338
 rqe_top_eco1,timed_endpoints,73610
 rqe_top_eco1,wire_length_um,1.34298e+06
+rqe_top_eco2,bench_first_word_cycles,31
+rqe_top_eco2,bench_repair_gbps,276.7
+rqe_top_eco2,cell_area_um2,17787.7
+rqe_top_eco2,core_area_um2,60842.3
+rqe_top_eco2,die_area_um2,63126.2
+rqe_top_eco2,die_aspect,2
+rqe_top_eco2,excepted_endpoints,5246
+rqe_top_eco2,exceptions,16
+rqe_top_eco2,hold_slack_ns,0.003487
+rqe_top_eco2,max_delays_ns,10.6451
+rqe_top_eco2,period_ns,0.6451
+rqe_top_eco2,power_mw,238.04
+rqe_top_eco2,setup_slack_ns,0.022002
+rqe_top_eco2,synth_cells,86948
+rqe_top_eco2,timed_endpoints,74471
+rqe_top_eco2,wire_length_um,1.35506e+06
 rqe_top_grade,bench_first_word_cycles,31
 rqe_top_grade,bench_repair_gbps,276.7
 rqe_top_grade,cell_area_um2,17913.2
