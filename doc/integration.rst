@@ -16,8 +16,9 @@ was, and routed 60 nets again (run record ECO 01). The figures come from that
 layout, or from its sign-off in release 02, the run of ``make signoff`` on a
 clean checkout of commit ``f18be3f``, and each table names its run. Where release 1.1 and release 1.0 differ, the difference is small,
 and release 1.0's notes stay in the history at commit ``a4a2ea9``.
-Release 1.2, the 1.55 GHz grade, and release 1.3, its low-power release,
-fit the same slot, and the last two sections give what differs for them.
+Release 1.2, the 1.55 GHz grade, release 1.3, its low-power release, and
+release 1.4, release 1.3 with the output stall flag, fit the same slot, and
+the last three sections give what differs for them.
 
 The outline was fixed at RTL freeze and stays the same in every layout.
 Release 02 passed every check of the sign-off command. Its DRC read 130
@@ -282,6 +283,62 @@ These figures are estimates, because the macros' power comes from their
 typical views and from the loads of the requirements (3.5 mW for each 256x128
 SRAM and 1 mW for each smaller macro). The flow's own first look at the IR drop
 reads lower, and we budget with sign-off's figures.
+
+Power and IR under sustained traffic
+------------------------------------
+
+The figures above average the bench's whole workload run, which configures
+the block for most of its length. Traffic fills only its last part, so on a
+line card that encodes without pause the block draws more. Run record power
+01 signs off each released layout again over the run's traffic window (from
+the first repair word at the east pins to the last request accepted at the
+west pins), over its load stretch (symbol loading alone) and over an idle
+stretch. On the chip the next block loads while this one encodes, so the
+sustained figure that we give adds the load's rise over idle to the traffic
+window's, part by part, and scales each rail's drop from the traffic window's
+by the power. That figure is an estimate. The macros' power rests on their
+typical views in every column.
+
+.. list-table:: Power at TT and worst static IR drop, whole run against sustained traffic (run record power 01)
+   :header-rows: 1
+
+   * - Release
+     - Whole run
+     - Traffic window
+     - Sustained, estimate
+     - IR left for the chip, sustained
+   * - 1.0
+     - 206.1 mW, 2.58% VDD, 2.35% VSS
+     - 252.8 mW, 2.73% VDD, 2.50% VSS
+     - 263.9 mW, 2.85% VDD, 2.61% VSS
+     - 0.15% on VDD, 0.39% on VSS
+   * - 1.1
+     - 206.1 mW, 2.58% VDD, 2.35% VSS
+     - 252.8 mW, 2.73% VDD, 2.50% VSS
+     - 263.9 mW, 2.85% VDD, 2.61% VSS
+     - 0.15% on VDD, 0.39% on VSS
+   * - 1.2
+     - 218.3 mW, 2.71% VDD, 2.50% VSS
+     - 269.2 mW, 2.88% VDD, 2.67% VSS
+     - 281.5 mW, 3.01% VDD, 2.79% VSS
+     - none on VDD, 0.21% on VSS
+   * - 1.3
+     - 109.4 mW, 0.88% VDD, 0.80% VSS
+     - 238.0 mW, 1.97% VDD, 2.29% VSS
+     - 257.4 mW, 2.13% VDD, 2.47% VSS
+     - 0.87% on VDD, 0.53% on VSS
+   * - 1.4
+     - not run
+     - 238.0 mW, 1.97% VDD, 2.29% VSS
+     - as release 1.3, not run
+     - as release 1.3
+
+The chip should budget the sustained column. In the traffic window every
+SRAM is clocked in most cycles and the accumulators switch, so release 1.3's
+gated SRAM clocks save far less there (90.1 mW of clock pins against 120.8 mW
+in release 1.2) than over the whole run (11.4 mW). Release 1.2's sustained
+drop on VDD reaches the 3% limit by our estimate, which leaves its chip no
+share of the VDD budget, and its traffic window alone reads 2.88%.
 
 Clocks
 ======
@@ -999,57 +1056,83 @@ metal-only fix. Its figures come from layout L2 (run records lp 01 and lp
 Power and IR
 ------------
 
-.. list-table:: Power on the workload run at TT, by part, mW (sign-off grade 03 and sign-off lp 01, estimates)
+.. list-table:: Power at TT by part, mW: the whole workload run (sign-off grade 03 and sign-off lp 01) and sustained traffic (run record power 01), estimates
    :header-rows: 1
 
    * - Part
-     - Release 1.2
-     - Release 1.3
+     - Release 1.2, whole run
+     - Release 1.3, whole run
+     - Release 1.3, traffic window
+     - Release 1.3, sustained
    * - SRAM clock pins (29)
      - 120.8
      - 11.4
+     - 90.1
+     - 98.4
    * - macro loads of the limits for the IR analysis
+     - 65.0
+     - 65.0
      - 65.0
      - 65.0
    * - macro enable and data pins, and macro leakage
      - 3.8
      - 3.6
+     - 6.6
+     - 6.7
    * - clock tree, with the SRAM gates
      - 11.5
      - 12.0
+     - 20.2
+     - 20.6
    * - registers, with the spare flops
      - 12.8
      - 12.9
+     - 24.4
+     - 25.8
    * - logic
      - 4.1
      - 4.1
+     - 31.5
+     - 40.5
    * - cell leakage
      - 0.4
      - 0.4
+     - 0.3
+     - 0.3
    * - total
      - 218.3
      - 109.4
+     - 238.0
+     - 257.4
 
-.. list-table:: Static IR drop (sign-off lp 01, at TT, the bumps of release 1.1)
+.. list-table:: Static IR drop of release 1.3 (sign-off lp 01 and run record power 01, at TT, the bumps of release 1.1)
    :header-rows: 1
 
    * - Rail
-     - Our worst drop
-     - Left for the chip
+     - Whole run
+     - Traffic window
+     - Sustained, estimate
+     - Left for the chip, sustained
    * - VDD
      - 0.88%
-     - 2.12%
+     - 1.97%
+     - 2.13%
+     - 0.87%
    * - VSS
      - 0.80%
-     - 2.20%
+     - 2.29%
+     - 2.47%
+     - 0.53%
 
-The block draws about half of release 1.2's current on the same workload.
-The figure now follows the workload's access pattern, since the SRAM clocks
-follow the accesses. The bench's workload configures the block for most of
-its run, and in its traffic stretch the banks are accessed in 58% of the
-cycles. A workload that ran like that throughout would draw about 180 mW,
-and one that accessed every macro in every cycle release 1.2's 218 mW (run
-record lp 01).
+Over the whole run the block draws about half of release 1.2's current,
+because the SRAM clocks follow the accesses and the bench's workload
+configures the block for most of its run. Under sustained traffic the banks
+are accessed in most cycles, the accumulators and the reorder buffer switch,
+and the block draws 238.0 mW in the traffic window and about 257 mW with the
+next block loading. That is over release 1.3's 195 mW goal, and the chip
+should budget it and its IR drop, not the whole-run figures. The gates still
+save about 31 mW of SRAM clock power against release 1.2 in the same window
+(run record power 01).
 
 Clock
 -----
@@ -1174,3 +1257,87 @@ nearest leaf of the tree and its scan pins in a chain, so a fix that uses it
 routes no clock but must take it out of its chain or keep the chain's order
 in the chain list. The kit's scan flops have no reset, so a fix that needs
 one takes a spare NOR2. One spare flop came out as SDFHx2.
+
+Release 1.4, the output stall flag
+==================================
+
+Release 1.4 is release 1.3 with one more status bit, the output stall flag in
+STATUS bit 22 (interface specification, section Output stall flag). It was
+made as a metal-only ECO on layout L2: 17 of L2's spare cells were connected
+and 37 nets were routed again, and every cell, the clock tree, the pins, the
+outline and M7 to M9 stayed as they were (run record ECO2 01). Its figures
+come from that layout and its sign-off (sign-off ECO2 01), and its hand-off
+set is built into ``build/eco2/views``. The abstract has release 1.3's 691
+pins exactly, so release 1.4 drops into release 1.3's slot without a change
+at the chip, and a chip that reads STATUS bit 22 as 0 on release 1.3 reads
+the flag on release 1.4.
+
+Reading the flag
+----------------
+
+The flag is set at every ``clk`` edge at which a repair word is offered and
+not taken (``rep_valid`` high, ``rep_ready`` low). A STATUS read returns it
+and clears it, so each read tells whether the receiver held the output back
+since the previous read. A stall at the read's own sampling edge sets the
+flag again, so a stall is never lost between two reads. ``rst_n`` clears the
+flag and ``reg_rst_n`` alone does not, so a host that resets only the
+register port still sees the stalls of the traffic before it. A STATUS read
+that ``reg_rst_n`` cuts short may clear the flag without showing it. A host
+that polls STATUS to watch the packetizer's back-pressure should therefore
+read it once after ``rst_n`` to start from a known point and take each 1 as
+one or more stalls in the interval since the previous completed read.
+
+Masks
+-----
+
+The ECO changes M1 to M6 and V1 to V5 and leaves the base layers, V6 to V8
+and M7 to M9 as in release 1.3. M6 and V5 carry one changed net, the
+``rep_ready`` port buffer's output, whose one M6 segment moves by 0.3 um
+where the stall term taps it. The reserved M7 tracks, the straps and the
+clock trunks are untouched. The hand-off set lists the changed masks by layer
+and net (``rqe_top.changed_masks.txt``) and the spare cells with the 17 used
+ones marked (``rqe_top.spare_cells.txt``).
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off ECO2 01 and sign-off lp 01)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup at SS (sign-off)
+     - +24.4 ps
+     - +22.0 ps
+   * - hold at FF (sign-off)
+     - +3.5 ps
+     - +3.5 ps
+   * - clock skew at SS, TT and FF (sign-off)
+     - 50.6, 49.6 and 51.8 ps
+     - 50.5, 49.6 and 51.75 ps
+   * - power in the traffic window, TT
+     - 238.035 mW
+     - 238.040 mW
+   * - IR drop in the traffic window, VDD and VSS
+     - 1.97% and 2.29%
+     - 1.97% and 2.29%
+   * - cells
+     - 119,349, 640 of them spares
+     - 119,349, with 17 spares and 5 of their tie cells in use
+
+Release 1.4's sign-off judges its power and IR in the traffic window, with
+release 1.3's window figures as bounds, and the new logic adds 0.005 mW there.
+The chip should budget release 1.3's sustained figures for it (section Power
+and IR under sustained traffic), which were not measured again on the ECO's
+layout. The change's own paths have +31.7 ps from the ready port, +58.6 ps
+from the sample's registers and +132.2 ps from the flag to the read register
+at SS.
+The Liberty views, the SPEF and the SDC are written again from the ECO's
+layout, and they differ from release 1.3's only by the new nets.
+
+Test
+----
+
+The flag's flop is the spare flop ``spare_5_38_flop``, which was already in
+chain 12 at position 158. Its scan input and clock stay as they were, so the
+chains, their order and their lengths are release 1.3's, and no chain
+inverts. Its clock leaf is driven by a buffer with no gate on its way from
+``clk``, so it runs in every functional cycle.
