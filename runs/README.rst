@@ -11,7 +11,8 @@ from their kept final reports. Routes 08 and 09 are recorded in clock 01 and
 route 09 also in its own record. ECO 01 is release 1.1, an ECO on route 09's
 database. The rows from ``grade-01`` on are the 1.55 GHz grade of release 1.2
 at its own period, and their cell counts are the flow's standard cells where
-a row says so.
+a row says so. ECO2 01 is release 1.4, a metal-only ECO on L2's routed database, and power
+01 signs off the released layouts again for power and IR alone.
 
 .. list-table::
    :header-rows: 1
@@ -547,3 +548,39 @@ a row says so.
      - 0 (deck) on each
      - as route 09, release 02, G3 and L2
      - 122,043, 122,056, 121,877 and 119,349
+   * - ``eco2-01``
+     - release 1.4's metal-only ECO on L2: 17 spares taken, 37 nets routed again with every other net's wiring kept, masks M1 to M6 and V1 to V5 changed (M6 and V5 on one net); ECO paths +31.7, +58.6 and +132.2
+     - +22.5
+     - 0
+     - +3.5 (FF)
+     - 0 (only the change's nets routed)
+     - 0, and 0 in the rule check
+     - 42,781
+     - 119,349 (0 added, removed, resized or moved)
+   * - ``signoff-eco2-01``
+     - whole sign-off with the record of release 1.4 on the ECO's layout, SIGNOFF PASS; 238.04 mW and IR 2.29% (VSS) in the traffic window, clock skew figure 50.5 ps at SS; a first start ended when the machine ran out of memory
+     - +22.0 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - as ECO2 01
+     - 0 (deck)
+     - as ECO2 01
+     - 119,349
+   * - ``power-01``
+     - power and IR of the four released layouts in the workload run's traffic window, load stretch and idle stretch, with the chip's sustained estimate: 252.8 mW and 2.73% on VDD in the traffic window for releases 1.0 and 1.1, 269.2 mW and 2.88% for release 1.2 (3.01% by the estimate), 238.0 mW and 2.29% on VSS for release 1.3 (257.4 mW by the estimate, over its 195 mW goal)
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+   * - ``release-05``
+     - make signoff with the release bars on a clean checkout of ``96c4733``: all five layouts exactly as released or recorded, SIGNOFF PASS on releases 1.2 and 1.3 with every own check; stopped for time once release 1.4's part had started, which ran alone and had not finished at the session's end; the parts of releases 1.0 and 1.1 not run
+     - +26.6 and +24.4 (sign-off)
+     - 0
+     - +7.3 and +3.5 (FF, sign-off)
+     - as G3 and L2
+     - 0 (deck) on each
+     - as G3 and L2
+     - 121,877 and 119,349

@@ -1,5 +1,5 @@
 ECO2 01: release 1.4's metal-only ECO on layout L2
-=================================================
+==================================================
 
 Release 1.4 adds the output stall flag, STATUS bit 22, to release 1.3 on
 spare cells of layout L2 (DEF sha256 ``4cfc5729...``), with only wiring
