@@ -217,6 +217,12 @@ V1 to V3 change with the metal below and above them, and V7, V8, M8 and M9
 read the same as V6 and M7. The one net on M6 and V5 is ``port_net34316``,
 the port buffer's output that the ready tap joins.
 
+Sign-off's frozen table against L2's DEF (sign-off ECO2 01) reads::
+
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 37
+    base_layers, clock_tree, pins, pin_order, outline: 0 changes
+    layer/M7, M8, M9, V6, V7, V8: 0 changes
+
 Timing
 ------
 
