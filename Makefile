@@ -6,6 +6,14 @@ SHELL := /bin/bash
 CONFIG := signoff/rqe_top.toml
 PYTHON ?= python3
 
+# The latency run's case for the widest set that the latency condition
+# allows. Every release's bench copy applies it after the locked files and
+# the release's own patches; release 1.0's copy is the frozen bench with it.
+LATENCY_PATCHES := latency/tb.patch
+BASE_DIR := build/base
+BASE_SOURCES := $(BASE_DIR)/src/sources.md5
+BASE_BENCH_TB := $(BASE_DIR)/src/tb/rqe_ref_pkg.sv $(BASE_DIR)/src/tb/rqe_tb.sv
+
 # Release 1.1 ECO, on the routed database of release 1.0
 ECO_DIR := build/eco
 ECO_CONFIG := signoff/rqe_top_eco1.toml
@@ -51,7 +59,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
-signoff-function:
+signoff-function: $(BASE_SOURCES)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
 
 # Constraints against the synthesized netlist, before any layout
@@ -73,7 +81,7 @@ TEST_PARTS := test-function-1.0 test-function-1.1 test-1.0 test-1.2 test-1.3
 
 # The patched sources are shared between parts, so they come first
 test:
-	$(MAKE) -j 1 eco-sources grade-sources lp-sources eco2-sources
+	$(MAKE) -j 1 base-sources eco-sources grade-sources lp-sources eco2-sources
 	$(MAKE) -j $(words $(TEST_PARTS)) --output-sync=target $(TEST_PARTS)
 
 check: test
@@ -81,7 +89,7 @@ check: test
 .PHONY: $(TEST_PARTS)
 
 test-function-1.0:
-	$(MAKE) -j 1 model-test signoff-function unit-reset-read
+	$(MAKE) -j 1 model-test signoff-function sim-latency-wide-set unit-reset-read
 
 test-function-1.1:
 	$(MAKE) -j 1 unit-sram-gates eco-function lp-function-ci eco2-function-ci unit-stall-flag
@@ -191,7 +199,7 @@ define signoff_part
 	exit $$status
 endef
 
-signoff-1.0: layout
+signoff-1.0: layout $(BASE_SOURCES)
 	$(call signoff_part,$(CONFIG),rqe_top,route-checks own-checks)
 
 signoff-1.1: eco-layout
@@ -234,30 +242,51 @@ endef
 
 FROZEN_SOURCES := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst tb/pending tb/models/*.sv)
 
-$(ECO_DIR)/src/copied: $(ECO_PATCHES) $(FROZEN_SOURCES)
-	$(call patched_sources,$(ECO_DIR),$(ECO_PATCHES))
+$(ECO_DIR)/src/copied: $(ECO_PATCHES) $(LATENCY_PATCHES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(ECO_DIR),$(ECO_PATCHES) $(LATENCY_PATCHES))
+
+# Release 1.0's bench: the frozen sources with the latency run's case. The
+# RTL stays the frozen one, as design.json lists it.
+$(BASE_SOURCES): $(BASE_DIR)/src/copied
+	@test -f $@
+
+$(BASE_DIR)/src/copied: $(LATENCY_PATCHES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(BASE_DIR),$(LATENCY_PATCHES))
+
+# Each bench copy comes with its folder
+$(BASE_BENCH_TB): $(BASE_SOURCES)
+$(ECO_BENCH_TB): $(ECO_SOURCES)
+$(GRADE_BENCH_TB): $(GRADE_SOURCES)
+$(LP_BENCH_TB): $(LP_SOURCES)
+$(ECO2_BENCH_TB): $(ECO2_SOURCES)
+
+.PHONY: base-sources
+
+base-sources: $(BASE_SOURCES)
 
 # Release 1.2: release 1.1's sources, with the grade's own RTL files and
 # patches on top
 $(GRADE_SOURCES): $(GRADE_DIR)/src/copied
 	@test -f $@
 
-$(GRADE_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
-	$(call patched_sources,$(GRADE_DIR),$(ECO_PATCHES) $(GRADE_PATCHES),$(GRADE_RTL_FILES))
+$(GRADE_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(LATENCY_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(GRADE_DIR),$(ECO_PATCHES) $(GRADE_PATCHES) $(LATENCY_PATCHES),$(GRADE_RTL_FILES))
 
 # Release 1.3: release 1.2's sources with the low-power patches on top
 $(LP_SOURCES): $(LP_DIR)/src/copied
 	@test -f $@
 
-$(LP_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
-	$(call patched_sources,$(LP_DIR),$(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES),$(GRADE_RTL_FILES))
+$(LP_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(LATENCY_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(LP_DIR),$(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(LATENCY_PATCHES),$(GRADE_RTL_FILES))
 
 # Release 1.4: release 1.3's sources with the stall flag's patches on top
 $(ECO2_SOURCES): $(ECO2_DIR)/src/copied
 	@test -f $@
 
-$(ECO2_DIR)/src/copied: $(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(ECO2_PATCHES) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
-	$(call patched_sources,$(ECO2_DIR),$(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(ECO2_PATCHES),$(GRADE_RTL_FILES))
+ECO2_CHAIN := $(ECO_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(ECO2_PATCHES) $(LATENCY_PATCHES)
+
+$(ECO2_DIR)/src/copied: $(ECO2_CHAIN) $(GRADE_RTL_FILES) $(FROZEN_SOURCES)
+	$(call patched_sources,$(ECO2_DIR),$(ECO2_CHAIN),$(GRADE_RTL_FILES))
 
 .PHONY: eco2-sources
 

@@ -28,7 +28,7 @@
   ],
   "bench": {
     "top": "rqe_tb",
-    "files": ["tb/rqe_ref_pkg.sv", "tb/rqe_tb.sv"],
+    "files": ["build/base/src/tb/rqe_ref_pkg.sv", "build/base/src/tb/rqe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
