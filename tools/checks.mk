@@ -7,7 +7,7 @@ CHECKS_PLACED_LAYOUT ?= $(FLOW_DIR)/8_placed.odb
 CHECKS_FINAL_LAYOUT ?= $(FLOW_DIR)/rqe_top.final.def
 CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECKS_TIMEOUT ?= 600
-CHECKS_TB ?= tb/rqe_ref_pkg.sv tb/rqe_tb.sv
+CHECKS_TB ?= $(BASE_BENCH_TB)
 # The clock period of the bench runs on netlists, and the least throughput
 CHECKS_PERIOD_NS ?= 0.6896
 CHECKS_MIN_GBPS ?= 247.0
@@ -86,14 +86,14 @@ check-vt-mix:
 checks_bench = $(CHECKS_POPPY) --top rqe_tb --seed 1 $(CHECKS_TB) $(1) $(CHECKS_MODELS) \
 	+test=$(2) +seed=1 +period_ns=$(CHECKS_PERIOD_NS)
 
-check-figures-synth: $(CHECKS_MODELS)
+check-figures-synth: $(CHECKS_MODELS) $(CHECKS_TB)
 	-@$(call check_run,repair_gbps_synth,$(call checks_bench,$(CHECKS_SYNTH_NETLIST),workload),\
 		$(CHECKS_RUN)/workload_synth.log,--figure repair_gbps --min $(CHECKS_MIN_GBPS))
 	@$(call check_run,first_word_cycles_synth,$(call checks_bench,$(CHECKS_SYNTH_NETLIST),latency),\
 		$(CHECKS_RUN)/latency_synth.log,--figure first_word_cycles --max 40)
 	@! grep -q FAIL $(CHECKS_RUN)/repair_gbps_synth.result
 
-check-figures-layout: $(CHECKS_NETLIST) $(CHECKS_MODELS)
+check-figures-layout: $(CHECKS_NETLIST) $(CHECKS_MODELS) $(CHECKS_TB)
 	-@$(call check_run,repair_gbps_$(CHECKS_VARIANT),$(call checks_bench,$(CHECKS_NETLIST),workload),\
 		$(CHECKS_RUN)/workload_$(CHECKS_VARIANT).log,--figure repair_gbps --min $(CHECKS_MIN_GBPS))
 	@$(call check_run,first_word_cycles_$(CHECKS_VARIANT),$(call checks_bench,$(CHECKS_NETLIST),latency),\

@@ -28,7 +28,7 @@ bench_verdict = { [ $$status -eq 0 ] && grep -v '^- ' $(1) | tail -n 1 | grep -q
 
 .PHONY: sim-all sim-random-start vl-all $(addprefix sim-,$(BENCH_TARGETS)) $(addprefix vl-,$(BENCH_TARGETS))
 
-$(BENCH_DIR)/files.f: $(BENCH_DESIGN) tools/sim.mk
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN) tools/sim.mk $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_SOURCES) > $@
 
@@ -48,6 +48,21 @@ sim-random-start: $(BENCH_DIR)/files.f
 	    status=$$?; $(call bench_verdict,$$log,$$run from start $$start); \
 	  done; \
 	done
+
+# The latency run on a set one step wider than the latency condition allows
+# (P1 - P of 10): its eight-neighbor requests take 41 cycles, so the run must
+# fail on the bound. LATENCY_WIDE_P1=19 gives the widest legal set under the
+# condition, on which the run passes and so this target fails.
+LATENCY_WIDE_P1 ?= 20
+
+.PHONY: sim-latency-wide-set
+
+sim-latency-wide-set: $(BENCH_DIR)/files.f
+	$(POPPY_BENCH) +test=latency +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) +latency_p1=$(LATENCY_WIDE_P1) \
+	  > $(BENCH_DIR)/latency_wide_set.log 2>&1; status=$$?; \
+	  grep -h "latency measured\|FIGURE\|ERROR" $(BENCH_DIR)/latency_wide_set.log; \
+	  [ $$status -ne 0 ] && grep -q "first word after 41 cycles, above 40" $(BENCH_DIR)/latency_wide_set.log \
+	  || { echo "the latency run did not fail at 41 cycles on the wide set, see $(BENCH_DIR)/latency_wide_set.log"; exit 1; }
 
 $(BENCH_DIR)/vl/rqe_tb: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
