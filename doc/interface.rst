@@ -154,7 +154,9 @@ Every output is driven straight from a flop, except ``scan_out``.
      - out
      - 1
      - ``reg_clk``
-     - The access failed and changed nothing. Valid while ``reg_ack`` is high.
+     - The access failed and changed nothing, except a V-table write that
+       ``rst_n`` cuts, which may have been done. Valid while ``reg_ack`` is
+       high.
    * - ``scan_en``
      - in
      - 1
@@ -199,7 +201,7 @@ word 3 of a symbol. A buffer that reaches 1,024 words is loaded with or without
 
 Blocks go into buffers 0, 1, 0, 1 and so on, starting at buffer 0 after
 ``rst_n``. ``sym_ready`` stays low while the buffer due next is still busy with
-an earlier block, and rises once that buffer is freed. STATUS bit 8 shows which
+an earlier block, and rises at the ``clk`` edge where that buffer is freed. STATUS bit 8 shows which
 buffer the next block goes into.
 
 Request link
@@ -210,7 +212,8 @@ A request asks for the repair symbol with ESI ``req_esi`` of the block in buffer
 needs no more symbols is ended with a release request (``req_release``), whose
 ``req_esi`` is ignored and which produces no output. The queue holds at least
 64 requests and keeps them in order. ``req_ready`` is low while the queue is
-full, which happens when the output stalls for long enough.
+full, which happens when requests come faster than about one in six cycles, or
+when the output stalls.
 
 The link does not take a request in every cycle. The queue memory has a single
 port, and a read of it wins over a write, so while requests back up in the
@@ -246,13 +249,15 @@ An access is a four-phase handshake on ``reg_clk``:
 2. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` and
    ``reg_err``, and holds all three while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack`` in a later cycle.
+4. The block lowers ``reg_ack`` at the first ``reg_clk`` edge that sees
+   ``reg_req`` low.
 
 A new access may start once both are low. The port serves one access at a
 time, and it starts one whenever ``reg_req`` is high and ``reg_ack`` is low.
 ``reg_ack`` rises within 64 ``reg_clk`` cycles of ``reg_req`` for any access.
-An access to the register domain alone takes about two cycles, and one that
-crosses to ``clk`` takes up to about twelve. ``reg_rdata`` is 0 on a write and
+An access to the register domain alone is acknowledged at the first ``reg_clk``
+edge that sees ``reg_req``, and one that crosses to ``clk`` by the eighth
+``reg_clk`` edge after that one. ``reg_rdata`` is 0 on a write and
 on an error. A write that crosses to ``clk`` is acknowledged only after it has
 been done there.
 
@@ -344,7 +349,9 @@ COMMIT are ignored.
 A write to COMMIT copies the staged set into the committed set of buffer k.
 It succeeds only if buffer k is not committed and the staged set is legal. A
 legal set has W of at least 3, P of at least 1, P1 from P to 2P and at least 2,
-W + P of at most 256, and K from 1 to K'. The V tables serve both buffers, and
+W + P of at most 256, and K from 1 to K'. The first word of a symbol of eight
+or fewer neighbors comes within 40 cycles for sets with P1 - P of at most 9,
+which includes every RFC 6330 set. The V tables serve both buffers, and
 their contents survive both resets but are unknown after power-up.
 
 .. list-table:: STATUS fields
@@ -365,11 +372,13 @@ their contents survive both resets but are unknown after power-up.
    * - [7]
      - buffer 1 ended
    * - [8]
-     - buffer the next block loads into
+     - buffer the next block loads into; while a block loads, the buffer it
+       loads into. The bit changes when the block is loaded.
    * - [15:9]
      - requests accepted that have not yet left the head of the queue
    * - [20:16]
-     - reorder buffer occupancy, 0 to 16
+     - reorder buffer occupancy, 0 to 16; a long output stall leaves it at 15
+       or 16
    * - [21]
      - order error, from release 1.1 (0 in release 1.0)
    * - [22]
@@ -383,7 +392,8 @@ change in the same cycle may or may not show.
 Errors
 ------
 
-``reg_err`` is returned, and nothing is changed, for:
+``reg_err`` is returned, and nothing is changed (except a V-table write that
+``rst_n`` cuts, which may have been done), for:
 
 * an address outside the map,
 * a write to ID, STATUS or COUNT, or a read of COMMIT,
@@ -529,7 +539,9 @@ Where requests meet
    * - A V-table write and tuple reads
      - The write takes one read slot. Each of the six Rand values of a tuple in
        progress may use the old or the new word. A request accepted after
-       ``reg_ack`` rises for the write always uses the new word.
+       ``reg_ack`` rises for the write always uses the new word. A request
+       still waiting at the head of the queue when ``reg_ack`` rises also uses
+       the new word.
    * - A V-table read and tuple reads
      - The read takes one read slot and returns the word. Tuples are not
        affected.
@@ -563,8 +575,10 @@ Where requests meet
        been done. A commit has no effect, because ``rst_n`` clears the
        committed sets.
    * - ``reg_rst_n`` during an access
-     - The access is abandoned without ``reg_ack``. A crossing write or commit
-       may or may not have been done (STATUS shows the commit). A STATUS read
+     - An access may still be acknowledged before the fourth ``reg_clk`` edge
+       after ``reg_rst_n`` falls, and is otherwise abandoned without
+       ``reg_ack``. A crossing write or commit may or may not have been done
+       (STATUS shows the commit until the buffer is freed). A STATUS read
        may have cleared the output stall flag (release 1.4) without showing
        it. If ``reg_req`` is still high when the reset ends, the access is
        done again.
@@ -605,7 +619,8 @@ then acts synchronously. A reset of one domain alone leaves the other running.
        so traffic goes on.
      - ``reg_ack`` is low from the fourth ``reg_clk`` edge after
        ``reg_rst_n`` falls. An access whose ``reg_req``
-       is high when the port leaves reset is served then.
+       is high when the port leaves reset, at the third or fourth ``reg_clk``
+       edge after ``reg_rst_n`` rises, is served then.
 
 Either reset, alone or together with the other, must be held low for at least
 32 ns, with both clocks running. That is eight ``reg_clk`` periods and about 47

@@ -398,9 +398,12 @@ the tuple entry is b, from the fourth V-table read.
      - 31
 
 The d1 read, when d is below 4, lands before b and adds nothing. Fewer
-neighbors take a cycle less each, and each PI value that the walker skips
-takes a cycle more. That leaves a margin of nine cycles under the bound. The
-latency run of the testbench reports the worst over its requests as
+neighbors take a cycle less each, and each PI value that the walker skips adds
+one cycle. A symbol skips at most P1 - P values, so the bound holds for sets
+with P1 - P of at most 9, which includes every RFC 6330 set of L at most 256.
+A set with a wider gap can take more than 40 cycles. The latency run of the
+testbench reports the worst over its requests, eight-neighbor symbols with
+nine skips on a set with P1 - P of 9 among them, as
 ``FIGURE first_word_cycles``.
 
 Throughput
@@ -411,7 +414,8 @@ and five otherwise. From the degree thresholds, ``v < f[3]`` has a probability
 of 704294 / 2^20 = 0.672, so a tuple takes 0.672 x 6 + 0.328 x 5 = 5.67
 cycles on average. At the requirement's one symbol per six cycles the output
 carries 1024 bits x 1.45 GHz / 6 = 247.5 Gb/s, and at the average of 5.67 it
-carries about 262 Gb/s.
+carries about 262 Gb/s. The figure is for random ESIs; other mixes, such as
+tuples whose neighbors share banks, can be slower.
 
 The other resources have room, as the table shows. The mean degree is about
 4.8 LT neighbors plus 2.3 PI neighbors, so a symbol needs about 29 word reads.
