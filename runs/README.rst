@@ -584,3 +584,12 @@ a row says so. ECO2 01 is release 1.4, a metal-only ECO on L2's routed database,
      - 0 (deck) on each
      - as G3 and L2
      - 121,877 and 119,349
+   * - ``latency-01``
+     - the latency run with eight-neighbor requests that skip nine PI values on a set with P1 - P of 9, on every release: 40 cycles in sign-off's bench check of each RTL (record renewed) and in our own checks of each synthesized and final netlist; 41 cycles and a failing run with P1 - P of 10
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released

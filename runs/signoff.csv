@@ -1,5 +1,5 @@
 name,figure,value
-rqe_top,bench_first_word_cycles,31
+rqe_top,bench_first_word_cycles,40
 rqe_top,bench_repair_gbps,258.8
 rqe_top,cell_area_um2,17731.9
 rqe_top,core_area_um2,60842.3
@@ -15,7 +15,7 @@ rqe_top,setup_slack_ns,0.027709
 rqe_top,synth_cells,86701
 rqe_top,timed_endpoints,73606
 rqe_top,wire_length_um,1.34282e+06
-rqe_top_eco1,bench_first_word_cycles,31
+rqe_top_eco1,bench_first_word_cycles,40
 rqe_top_eco1,bench_repair_gbps,258.8
 rqe_top_eco1,cell_area_um2,17733.4
 rqe_top_eco1,core_area_um2,60842.3
@@ -31,7 +31,7 @@ rqe_top_eco1,setup_slack_ns,0.027642
 rqe_top_eco1,synth_cells,87338
 rqe_top_eco1,timed_endpoints,73610
 rqe_top_eco1,wire_length_um,1.34298e+06
-rqe_top_eco2,bench_first_word_cycles,31
+rqe_top_eco2,bench_first_word_cycles,40
 rqe_top_eco2,bench_repair_gbps,276.7
 rqe_top_eco2,cell_area_um2,17787.7
 rqe_top_eco2,core_area_um2,60842.3
@@ -47,7 +47,7 @@ rqe_top_eco2,setup_slack_ns,0.022002
 rqe_top_eco2,synth_cells,86948
 rqe_top_eco2,timed_endpoints,74471
 rqe_top_eco2,wire_length_um,1.35506e+06
-rqe_top_grade,bench_first_word_cycles,31
+rqe_top_grade,bench_first_word_cycles,40
 rqe_top_grade,bench_repair_gbps,276.7
 rqe_top_grade,cell_area_um2,17913.2
 rqe_top_grade,core_area_um2,60842.3
@@ -63,7 +63,7 @@ rqe_top_grade,setup_slack_ns,0.026567
 rqe_top_grade,synth_cells,87691
 rqe_top_grade,timed_endpoints,74152
 rqe_top_grade,wire_length_um,1.35991e+06
-rqe_top_lp,bench_first_word_cycles,31
+rqe_top_lp,bench_first_word_cycles,40
 rqe_top_lp,bench_repair_gbps,276.7
 rqe_top_lp,cell_area_um2,17787.7
 rqe_top_lp,core_area_um2,60842.3
