@@ -585,7 +585,7 @@ a row says so. ECO2 01 is release 1.4, a metal-only ECO on L2's routed database,
      - as G3 and L2
      - 121,877 and 119,349
    * - ``latency-01``
-     - the latency run with eight-neighbor requests that skip nine PI values on a set with P1 - P of 9, on every release: 40 cycles in sign-off's bench check of each RTL (record renewed) and in our own checks of each synthesized and final netlist; 41 cycles and a failing run with P1 - P of 10
+     - the latency run with eight-neighbor requests that skip nine PI values on a set with P1 - P of 9, on every release: 40 cycles in sign-off's bench check of each RTL (record renewed) and in our own checks of each synthesized and final netlist; 41 cycles and a failing run with P1 - P of 10; whole sign-offs of releases 1.0 and 1.4 with the release bars, SIGNOFF PASS
      - as released
      - as released
      - as released

@@ -106,15 +106,59 @@ fails at 41 cycles; it is part of ``make check``. It was seen to fail on a bad
 input: with ``LATENCY_WIDE_P1=19`` the run passes at 40 cycles and the target
 fails.
 
+Whole sign-off of release 1.0
+-----------------------------
+
+``signoff run signoff/rqe_top.toml -j 8 --release`` at commit ``fcca894``,
+on route 09's layout as rebuilt in this session, gave SIGNOFF PASS in 80
+minutes: 29 checks passed, none open, and frozen, antenna, rebuilt, levels
+and faults not applicable. Excerpt of its report::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+          synth/test=latency pass passes from seed1, seed2, seed3, ones
+          final/test=latency pass passes from seed1, seed2, seed3, ones
+    PASS  goals        6 of 6 items passed
+          bench_first_word_cycles pass 40 (at most 40)
+    PASS  record       18 of 18 items passed
+          bench_first_word_cycles pass 40, recorded as 40 (within 0.8)
+    figures: bench_repair_gbps=258.8 bench_first_word_cycles=40 ... power_mw=206.12 period_ns=0.6896
+             setup_slack_ns=0.027709 hold_slack_ns=0.007549
+    SIGNOFF PASS rqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Whole sign-off of release 1.4
+-----------------------------
+
+``signoff run signoff/rqe_top_eco2.toml -j 8 --release`` at the same commit,
+on the ECO's layout as rebuilt in this session (DEF ``2a6f04db...``), gave
+SIGNOFF PASS in 75 minutes: 30 checks passed, none open, and antenna,
+rebuilt, levels and faults not applicable. Excerpt of its report::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+          synth/test=latency pass passes from seed1, seed2, seed3, ones
+          final/test=latency pass passes from seed1, seed2, seed3, ones
+    PASS  frozen       11 of 11 items passed
+    PASS  goals        10 of 10 items passed
+          bench_first_word_cycles pass 40 (at most 40)
+    PASS  record       18 of 18 items passed
+          bench_first_word_cycles pass 40, recorded as 40 (within 0.8)
+    figures: bench_repair_gbps=276.7 bench_first_word_cycles=40 ... power_mw=238.04 period_ns=0.6451
+             setup_slack_ns=0.022002 hold_slack_ns=0.003487
+    SIGNOFF PASS rqe_top_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The two runs ran one after the other in the main checkout, with a ``build/``
+that this session filled from empty; neither is a run of ``make signoff``
+from a clean checkout.
+
 What was not run
 ----------------
 
-- No whole sign-off ran with the new latency run. Sign-off's netlist
-  simulations (``gatesim``), which run the bench on the synthesized and final
-  netlists, were not run on any release; our own checks ran the latency run
-  on those netlists instead.
-- Sign-off's coverage and mutant checks ran on release 1.0 only (next
-  section).
+- Whole sign-offs of releases 1.1, 1.2 and 1.3 did not run with the new
+  latency run, and their netlist simulations (``gatesim``) did not run with
+  it; our own checks ran the latency run on their netlists instead.
+- Sign-off's coverage and mutant checks ran on releases 1.0 and 1.4 only
+  (the whole sign-offs above and the next section).
 
 Coverage and mutants on release 1.0
 -----------------------------------
