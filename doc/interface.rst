@@ -349,10 +349,12 @@ COMMIT are ignored.
 A write to COMMIT copies the staged set into the committed set of buffer k.
 It succeeds only if buffer k is not committed and the staged set is legal. A
 legal set has W of at least 3, P of at least 1, P1 from P to 2P and at least 2,
-W + P of at most 256, and K from 1 to K'. The first word of a symbol of eight
-or fewer neighbors comes within 40 cycles for sets with P1 - P of at most 9,
-which includes every RFC 6330 set. The V tables serve both buffers, and
-their contents survive both resets but are unknown after power-up.
+W + P of at most 256, and K from 1 to K'. With no other request in flight, no
+block loading, no V-table access and the output ready, the first word of a
+symbol of eight or fewer neighbors comes within 40 cycles of the ``clk`` edge
+that accepts the request, for sets with P1 - P of at most 9, which includes
+every RFC 6330 set. The V tables serve both buffers, and their contents
+survive both resets but are unknown after power-up.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -543,8 +545,8 @@ Where requests meet
        still waiting at the head of the queue when ``reg_ack`` rises also uses
        the new word.
    * - A V-table read and tuple reads
-     - The read takes one read slot and returns the word. Tuples are not
-       affected.
+     - The read takes one read slot and returns the word. Tuples keep their
+       values, and a tuple read may wait for the slot.
    * - A COMMIT for a committed buffer
      - Refused with ``reg_err``. A commit that meets the free of its buffer in
        the same ``clk`` cycle is also refused, and a retry succeeds.

@@ -352,8 +352,9 @@ Latency
 
 The requirement is 40 cycles from a request at the west pins to the first word
 of its symbol at the east pins, for a symbol of eight or fewer neighbors, with
-no other request in flight and the output ready. We count from the edge that
-accepts the request to the edge that transfers word 0 of its symbol.
+no other request in flight, no block loading, no V-table access and the output
+ready. We count from the edge that accepts the request to the edge that
+transfers word 0 of its symbol.
 
 The table follows a request whose symbol has eight neighbors and no PI skip
 steps, edge by edge as the design is built. The operand that arrives last at
@@ -399,8 +400,10 @@ the tuple entry is b, from the fourth V-table read.
 
 The d1 read, when d is below 4, lands before b and adds nothing. Fewer
 neighbors take a cycle less each, and each PI value that the walker skips adds
-one cycle. A symbol skips at most P1 - P values, so the bound holds for sets
-with P1 - P of at most 9, which includes every RFC 6330 set of L at most 256.
+one cycle. With P1 prime and P of at least 3, a symbol skips at most P1 - P
+values. Other legal sets can skip a few more, and every set with P1 - P of at
+most 9, which includes every RFC 6330 set of L at most 256, still stays within
+the bound.
 A set with a wider gap can take more than 40 cycles. The latency run of the
 testbench reports the worst over its requests, eight-neighbor symbols with
 nine skips on a set with P1 - P of 9 among them, as

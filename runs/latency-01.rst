@@ -2,10 +2,10 @@ Latency 01: the latency run on the widest set that the latency condition allows
 ================================================================================
 
 The first word of a symbol comes 23 + neighbors + PI skips cycles after its
-request is accepted (design plan, section Latency), and a symbol skips at
-most P1 - P PI values. The latency run of the locked bench uses the L = 256
-set (K 200, K' 217, J 764, W 233, P 23, P1 23), whose P1 equals P, so none
-of its requests skips a PI value and it read 31 cycles on every release. The
+request is accepted (design plan, section Latency). The latency run of the
+locked bench uses the L = 256 set (K 200, K' 217, J 764, W 233, P 23, P1 23),
+whose P1 equals P, so none of its requests skips a PI value and it read 31
+cycles on every release. The
 interface specification (section Register map) now gives the latency
 condition, P1 - P of at most 9, under which 23 + 8 + 9 = 40 cycles is the
 worst case for eight or fewer neighbors.
